@@ -1,0 +1,164 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it step by step: packets and control-plane accesses on one word,
+resets in each phase of a transfer, area and pins against the floorplan, and
+the timing, clock and hold budgets at both corners. Findings R1 to R11 came
+from the first review of the plan and S1 to S3 from a second one. Each
+finding below has a failing case, and the plan was fixed for each. No
+covering test or run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Packets P0 and P1 add 1 to word 5 (low half 10) one slot apart. P1's
+       forward select was compared against stages that held older packets,
+       so P1 read the array before P0's write and wrote 11 instead of 12.
+     - high
+     - Compare the entering index with the read-stage and update-stage
+       entries, gated by their write flags, and register the selects at
+       edge 5.
+     - testbench hazards run (same index 1 to 4 slots apart, in one bank and
+       across banks, and P0, P1, P2 on indices 5, 9, 5), pipeline model
+     - not run yet
+   * - R2
+     - With ``match_enable`` = 0001 at one packet per cycle, an access to
+       unit 2 waited for ``hdr_valid`` low, which never came, so
+       ``apb_pready`` stayed low for good.
+     - high
+     - A slot is free for unit u when its packet does not use unit u, and
+       for the action RAM when it uses no unit. An access that finds no
+       free slot in 256 core cycles ends with ``apb_pslverr``.
+     - testbench control run
+     - not run yet
+   * - R3
+     - A slot's selects, masks and instruction words are written tens of
+       cycles apart, so a packet could hash with the new fields and update
+       with the old operation, writing another flow's word.
+     - medium
+     - A slot enable bit, and a rule that a slot is rewritten only while it
+       is disabled.
+     - testbench control run
+     - not run yet
+   * - R4
+     - Writing only the high half committed the word with a stale low half,
+       and a read-modify-write in software lost the packets counted in its
+       window.
+     - medium
+     - A 32-bit write changes only its own half, as a read-modify-write in
+       the update stage. A low-half read captures the high half in
+       ``SNAPSHOT``.
+     - testbench control run (a low-half counter under traffic while the
+       high half is written)
+     - not run yet
+   * - R5
+     - A write W1 was accepted and waiting for a slot when ``presetn``
+       cleared the APB side. A read R2 then raised the request and completed
+       with W1's acknowledge and data, while W1 took effect after the reset.
+     - high
+     - The core side copies the access when it accepts it and drops it if
+       the request falls before injection. The APB side raises a request
+       only while it sees the acknowledge low, through a synchronizer that
+       no reset clears.
+     - testbench resets run, handshake model
+     - not run yet
+   * - R6
+     - A write committed at edge 7, then ``rst_n`` cleared the acknowledge
+       before the APB side saw it, so the access ended with
+       ``apb_pslverr`` although the word had changed. Clearing the request
+       synchronizer would instead run a write twice.
+     - high
+     - The acknowledge rises on the commit edge. The core side's request
+       synchronizer, edge register and acknowledge are cleared by neither
+       reset. After a core reset the answer follows the acknowledge.
+     - testbench resets run, handshake model
+     - not run yet
+   * - R7
+     - After both resets, slot 0 with cleared fields was an enabled
+       instruction on unwritten memory, so ``res_pred`` was X while
+       ``res_valid`` was high.
+     - medium
+     - A slot enable bit cleared by the core reset. A disabled slot leaves
+       its unit idle.
+     - four-state simulation
+     - not run yet
+   * - R8
+     - In ``shift`` about 590 inputs and 170 outputs had no delay, and the
+       ``clk`` to ``pclk`` crossing was timed as synchronous.
+     - medium
+     - Every port has 30% of the 10 ns period in ``shift``, and the crossing
+       exceptions stand in the shift constraints with their reasons.
+     - sign-off timing and crossings in ``shift`` at both levels
+     - not run yet
+   * - R9
+     - A packet with no older hit ran from the register-array read clock
+       through the bank mux, the forward select, a 32-bit compare and the
+       update select, about 1,011 to 1,140 ps with setup, OCV and
+       uncertainty against a 1,000 ps period (estimate).
+     - high
+     - The macro captures its read address at edge 4 straight from the
+       partition's inputs, the bank-muxed word is registered at edge 5, and
+       the update stage starts from flops.
+     - trial synthesis and placement of ``salu_unit``, paths from the
+       register-array clock pins at SS, testbench hazards run at 3 slots
+       apart
+     - not run yet
+   * - R10
+     - Registers spread over 60 ps plus a memory tap 50 ps ahead gave 110 ps
+       of skew, and a 30 ps tap at SS was 17 ps at FF, which left -2 ps of
+       hold at a memory enable (estimate).
+     - medium
+     - Registers within 40 ps, and taps 40 to 50 ps ahead of the earliest
+       register that drives the memory. One hold buffer per memory input
+       where FF hold still fails.
+     - clock report at SS over every register and memory clock pin, FF hold
+       to every memory input in flat timing
+     - not run yet
+   * - R11
+     - A top edge-3 register beside a near-column unit drove ``pkt_index``
+       with 50 ps of data delay against 60 ps required at FF, and far-column
+       ``res_*`` paths into the east band failed the same way.
+     - medium
+     - Partition minimum input and output delays of -50 ps, so each copy
+       pads its own port paths.
+     - flat FF hold on every boundary path
+     - not run yet
+   * - S1
+     - The core reset's synchronizer output fell asynchronously while all
+       logic behind it sampled it as data. An APB array write at edge 6 with
+       the reset in the setup window could lose its update-stage valid while
+       the top's tracking missed it, and ``OKAY`` was answered with the
+       array unwritten.
+     - high
+     - Two plain flops after each reset synchronizer, whose output alone is
+       the synchronous reset. The unit's completion comes from the update
+       stage, so the acknowledge rises on the commit edge itself.
+     - testbench resets run, handshake model
+     - not run yet
+   * - S2
+     - The partition's 9-bit ``cp_addr`` cannot say which half of a word a
+       32-bit write changes.
+     - medium
+     - A two-bit ``cp_half_enable`` input carried to the update stage.
+     - testbench control run
+     - not run yet
+   * - S3
+     - An access that timed out had its acknowledge high with an error. A
+       core reset followed before the APB side saw it, and the access was
+       answered ``OKAY``.
+     - high
+     - The error flag and read data are held with the acknowledge and
+       cleared by neither reset. After a core reset with the acknowledge
+       high, the answer follows the held flag.
+     - testbench resets run, handshake model
+     - not run yet

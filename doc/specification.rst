@@ -1,0 +1,808 @@
+========================
+Surat-SALU specification
+========================
+
+Surat-SALU is the stateful ALU stage of a switch ASIC's match-action
+pipeline. It is built in ASAP7 for a 1.0 GHz core clock. In every cycle it
+takes one packet header slice, runs four independent read-modify-write units
+on their own register arrays, and returns four 32-bit results with their
+predicates exactly 8 cycles later. The top level, ``salu``, holds the input
+and output registers, the four operand crossbars and hashes, the action-data
+memory and the APB slave with its clock-domain bridge. It contains four
+copies (``u_unit0`` to ``u_unit3``) of one hardened partition, ``salu_unit``,
+each of which holds one stateful unit. The assembled design has about 98,000
+placed cells and 18 SRAM macros.
+
+Its ports, registers and instruction encoding, and the outcome wherever two
+requests meet on one address or resource, are given in *Surat-SALU
+interface*.
+
+
+Function
+========
+
+A packet arrives on a valid-only bus as a 512-bit header slice of sixteen
+32-bit containers. With it comes the match unit's result: a 9-bit
+action-data address, and for each unit an enable bit and a 4-bit instruction
+slot. There is no back-pressure. You can present a packet in every cycle,
+including back-to-back packets that hit one register word, so each unit
+performs one update per cycle and the stage four.
+
+For each packet and unit, the top level selects two operands, hashes them to
+a register index and reads the action word. The unit then reads the indexed
+64-bit word, computes two conditions, updates each 32-bit half, writes the
+word back and returns a 32-bit result and a predicate.
+
+A unit is idle for a packet when ``hdr_valid`` is low, when its
+``match_enable`` bit is clear, or when its slot is at or above
+``SLOT_COUNT`` or is disabled. An idle unit makes no update, and its
+``res_valid`` is low with a zero result and predicate.
+
+Crossbar, hash and action data
+------------------------------
+
+Each unit's crossbar picks two containers as operands A and B. The two
+4-bit container selects are held per unit and per slot, and the unit's
+``match_slot`` field chooses among them. The hash masks A and B with two
+32-bit masks held per unit and per slot, folds the 64 masked bits through a
+9-bit CRC, and XORs a per-unit seed into the result to form the register
+index.
+
+The action data is 512 words of 64 bits in two 256x64 single-port RAMs,
+banked by ``match_addr[8]``. A packet that uses at least one unit reads one
+word, and the word is broadcast to all four units. Its low and high halves
+are the update immediates ``imm.lo`` and ``imm.hi``.
+
+Stateful unit
+-------------
+
+The register array holds 512 words of 64 bits in four 128x64 two-port
+macros, banked by ``index[1:0]``. Each word has a low half and a high half.
+
+The instruction store has ``SLOT_COUNT`` slots of three 32-bit words. The
+condition word holds two compares, the result select and a 4-entry predicate
+table. Each compare picks two sources among ``old.lo``, ``old.hi``, A, B,
+``imm.lo`` and ``imm.hi``, and an operator among equal, not equal, and
+signed and unsigned less-than and greater-or-equal. The two update words,
+one for each half, each hold two update operations (add, subtract, signed
+and unsigned min and max, AND, OR, XOR and set) with an operand select and a
+4-entry enable table indexed by the two compare results. In each half the
+first enabled update applies, and a half with none enabled keeps its value.
+The result select picks an old or new half, A, B or an immediate, and the
+predicate table gives the predicate. Every active packet writes its word
+back, changed or not.
+
+The slot enable bits live in the top, one per unit and slot, because the top
+decides whether a unit is used and the free-slot rule needs the same answer.
+A core reset clears every slot enable and every instruction word, so after
+a reset no packet uses a unit until software has written and enabled a
+slot. The register arrays keep their contents through a reset and are
+unknown after power-up, so software also initializes the words that its
+slots will touch.
+
+
+Pipeline
+========
+
+A packet is counted by the clock edge at which each register loads it. Edge
+1 is the input register. Every level boundary has a register on both sides.
+For the index, the register inside the partition is the array macro's own
+address latch, so the memory read starts at edge 4 and its data is
+registered at edge 5.
+
+.. list-table:: The 8-edge pipeline
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Level
+     - Registers that load
+   * - 1
+     - ``salu``
+     - Input registers (``hdr_valid``, ``hdr_data``, ``match_*``). A
+       pending control-plane access waits in the core side's own registers.
+   * - 2
+     - ``salu``
+     - Per unit, operands A and B from the crossbar, the slot and the use
+       bit, or an injected control-plane access. The action RAM captures
+       its address.
+   * - 3
+     - ``salu``
+     - Per unit, the index from the hash, with the slot, A, B and the use
+       or control-plane fields. The 64-bit action word.
+   * - 4
+     - ``salu_unit``
+     - Port registers ``pkt_*`` and ``cp_*``. The register array captures
+       its read address straight from ``pkt_index`` or ``cp_addr``, with
+       read enable only for the addressed bank.
+   * - 5
+     - ``salu_unit``
+     - Read stage R: the bank-muxed array word, the decoded instruction, A,
+       B, the immediates and the two forward selects.
+   * - 6
+     - ``salu_unit``
+     - Update stage U: the new 64-bit word, the result and the predicate.
+       ``cp_rvalid`` and ``cp_rdata`` come from this stage.
+   * - 7
+     - ``salu_unit``
+     - Write-back stage W: the array captures the write from U, the W
+       register copies U's word, and the ``res_*`` port registers load.
+   * - 8
+     - ``salu``
+     - Output registers ``res_valid``, ``res_data`` and ``res_pred``.
+
+The latency is exactly 8 cycles and has no spare stage. A path that misses
+timing is fixed by restructuring logic within its stage, never by adding
+one.
+
+
+Same-index hazard and forwarding
+================================
+
+The array is read at edge 4 and written at edge 7, so up to three older
+packets can still hold a newer value of the word that a packet reads. R, U
+and W each hold a valid bit, a write flag and the index, and U and W also
+hold the 64-bit word. The write flag is set for every active packet and for
+a control-plane array write. It is clear for a control-plane read and for
+every instruction-store access, which never touches the array.
+
+While packet P sits in the port registers, R holds P-1, U holds P-2 and W
+holds P-3. Three comparisons are made in that cycle and registered at edge
+5:
+
+- ``fwd_u`` is set when R is valid, writes and has P's index.
+- ``fwd_w`` is set when U is valid, writes and has P's index.
+- The word loaded into R comes from W instead of the array when W is valid,
+  writes and has P's index. The write of P-3 and the read of P meet on the
+  same edge, and the macro's read during a write to the same address is
+  undefined.
+
+In P's update cycle the old word is U's word if ``fwd_u`` is set, else W's
+word if ``fwd_w`` is set, else R's word. At that time U holds P-1 and W holds
+P-2, so the youngest older writer wins. A packet four or more slots behind
+finds the value in the array. Every access therefore sees every older
+access's effect, in slot order, at any distance.
+
+The loop from U through the forward mux, a 32-bit compare, the enable table
+and the update select back to U must close in one cycle. It is the hardest
+path of the design, so it is built and timed first.
+
+
+Control plane
+=============
+
+APB reaches every configuration register, the instruction stores, the
+action RAM and the four register arrays. An APB transfer is held in the
+``pclk`` domain and crosses to ``clk`` by a four-phase handshake, described
+in the next section. When the core side accepts a request it copies the
+address, data and direction into its own registers and decodes the target.
+At most one access is in the core side at a time.
+
+- Registers in the top (``SEED``, ``SELECT``, ``MASK_A``, ``MASK_B``,
+  ``SNAPSHOT``) and writes of ``ACTION[w].LO`` are done by the core side in
+  the cycle after acceptance and need no slot.
+- An unmapped address ends with an error in the cycle after acceptance.
+- An instruction-store or register-array access of unit u is injected in the
+  first slot that is free for unit u, travels beside that slot's packet, and
+  reaches the unit's ``cp_*`` ports at edge 4. A store write changes the
+  store at edge 5. The access completes at its edge 7, where the array
+  captures a write and the top registers the read data.
+- An action RAM access (a write of ``ACTION[w].HI`` or any ``ACTION`` read)
+  is injected in the first slot that is free for the RAM. The RAM captures
+  it at edge 2, so a write commits at edge 2 and a read at edge 3, when its
+  data is registered.
+
+Free-slot rule
+--------------
+
+The rule is evaluated on the packet in the input registers. A slot is free
+for unit u when that packet does not use unit u: there is no packet, its
+``match_enable[u]`` bit is clear, or its slot for unit u is out of range or
+disabled. A slot is free for the action RAM when the packet uses no unit,
+because only such a packet leaves the RAM unread. A control-plane access
+therefore never delays a packet.
+
+If no slot is free for the target within 256 core cycles of acceptance, the
+access ends with an error and no effect. The bound keeps APB from waiting
+for good under full traffic (one packet per cycle with a unit always in
+use). Software that must reach a busy unit or the action RAM needs traffic
+that leaves the target free at least once in every 256 cycles.
+
+Half writes and the snapshot
+----------------------------
+
+APB data is 32 bits wide and every register-array and action word is 64
+bits. A write of one half of an array word is carried to the unit with
+``cp_half_enable`` and done as a read-modify-write in the update stage. It
+uses the same forwarding as a packet, so a packet's update of the other half
+in the same window is kept.
+
+A read of a low half also captures the word's high half from the same access
+in the ``SNAPSHOT`` register. Reading ``.LO`` and then ``SNAPSHOT`` gives a
+consistent 64-bit value. A read of ``.HI`` is a fresh access of its own.
+
+Action staging
+--------------
+
+The action RAM macro has no write mask. A write of ``ACTION[w].LO``
+therefore goes to a staging register and completes at once, without a RAM
+access. A write of ``ACTION[w].HI`` writes the new high half with the staged
+low half to word w. You write an action word as ``.LO`` followed by ``.HI``.
+
+Configuration and the slot-enable rule
+--------------------------------------
+
+A configuration write takes effect at the stage that reads that
+configuration. ``SELECT`` is read for edge 2, the masks and seeds for edge
+3, and the instruction store for edge 5. One slot's configuration spans
+several registers in both levels, and they are written by separate APB
+transfers tens of cycles apart. A packet between those writes could hash
+with the new fields and update with the old operation. To avoid this, you
+rewrite a slot's selects, masks and instruction words only while its enable
+bit is clear, and set the enable bit last. The enable bit and the selects
+share the ``SELECT`` register, so the final write may carry the new selects
+too.
+
+Clearing the enable is enough to make the rewrite safe. A packet that saw
+the slot enabled at its edge 2 has read the masks by edge 3 and the
+instruction by edge 5. The next APB transfer cannot reach the core side in
+less than two ``pclk`` periods after the previous one committed, which is
+far longer.
+
+
+Clock-domain handshake
+======================
+
+The APB side runs on ``pclk`` and the core side on ``clk``. Three single
+bits cross, each through a two-flop synchronizer: the request to the core
+side, and the acknowledge and the core domain's reset state to the APB side.
+The address, write data and direction held by the APB side are stable while
+the request is high, and the error flag and read data held by the core side
+are stable while the acknowledge is high, so they cross without
+synchronizers. Their paths are bounded by a maximum delay of one ``clk``
+period without a hold check, which keeps them well inside the two receiving
+clock periods that pass before they are sampled.
+
+APB side
+--------
+
+1. At each ``pclk`` edge of an access phase before it has raised the
+   request, the APB side first checks the core domain. If it sees the core
+   domain in reset, it ends the access at once with ``apb_pslverr``.
+   Otherwise, if it sees the acknowledge low, it copies the address, data and
+   direction into its held registers and raises the request. If it sees the
+   acknowledge high, it waits.
+2. With the request high, when it sees the acknowledge high, it answers with
+   the core side's held error flag and read data and lowers the request on
+   the same edge.
+3. If it sees the core domain in reset while the request is high, it waits
+   until it sees the reset end. It then answers with the held error flag and
+   read data if it sees the acknowledge high, and with ``apb_pslverr`` if it
+   sees it low, and lowers the request.
+4. ``presetn`` clears the APB side except its two synchronizers. The
+   acknowledge synchronizer is cleared by no reset, so after an APB reset
+   the APB side waits for the core side to finish. The core-reset
+   synchronizer is cleared by ``presetn`` to show the core domain in reset,
+   and it has sampled the true state well before the APB side leaves its
+   own reset.
+
+Core side
+---------
+
+1. The request synchronizer, its edge register, the acknowledge, the error
+   flag and the held read data are cleared by neither reset and keep running
+   during a core reset.
+2. The core side accepts a request only on a low-to-high change of the
+   synchronized request, and never at a core reset edge. A request that
+   stays high across a core reset is therefore never run twice, and a rising
+   change that arrives during a reset is consumed by it.
+3. A pending access is injected only while the synchronized request is high.
+   At the first edge at which the synchronized request is low, a pending
+   access that was not injected is dropped without an acknowledge. This
+   happens only after an APB reset. An access already injected completes.
+4. The acknowledge rises on the edge at which the access commits or ends with
+   an error, and the error flag and read data load on the same edge. It
+   falls at the first edge at which the synchronized request is low.
+5. A core reset drops a pending or in-flight access that has not committed.
+   The array write at edge 7 and the acknowledge are both taken from the
+   update stage register, and the action RAM write at edge 2 and its
+   acknowledge both come from the core side's pending registers. An access
+   whose commit edge is the first core reset edge therefore still commits
+   and is acknowledged, and an access that the reset drops is never
+   acknowledged.
+
+Together these rules end every access exactly once, whatever reset falls
+during it. ``OKAY`` always means that the access took effect once, and
+``apb_pslverr`` after a reset means that it took no effect.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously into a two-flop synchronizer (``salu_sync``) in its
+own domain, whose output then passes through two plain flops. Only the
+output of the second plain flop is the domain's synchronous reset, and in
+the core domain it is also ``salu_unit.rst_n``. The reset is used
+synchronously because no ASAP7 scan flop has an asynchronous reset. The
+synchronizer's output falls asynchronously, so registers that sampled it
+directly could see the reset on different edges. The plain flops resample
+it, and every register of the domain then sees it on the same edge. In
+``shift`` mode, ``test_mode`` bypasses both structures and the reset pin
+drives the logic directly.
+
+A core reset clears the pipeline valids at both levels, the core side's
+pending access and its time-out counter, the configuration registers in the
+top (slot enables included), the instruction stores, ``SNAPSHOT`` and the
+staging register. It keeps the contents of the register arrays and the
+action RAM. During a core reset ``hdr_valid`` is ignored and ``res_valid``
+is low. An APB reset clears the APB side's request, held registers and
+outputs, and ``apb_pready`` is low during it.
+
+At power-up you must assert both resets while both clocks run. The
+handshake registers that no reset clears then settle by themselves, because
+the APB reset holds the request low and the acknowledge falls.
+
+Reset timing
+------------
+
+The figures below count rising edges of the domain's own clock after the
+pin changes. The second number applies when the pin changes inside an
+edge's setup window and the first flop that samples it resolves late.
+
+.. list-table:: Reset latencies in each domain
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - first edge at which the logic is reset, after the pin falls
+     - third (fourth)
+   * - last edge at which the logic is reset, after the pin rises
+     - fourth (fifth)
+   * - first edge at which the logic runs again, after the pin rises
+     - fifth (sixth)
+
+Let F be the edge at which the synchronous reset falls and Z the last reset
+edge, so that the reset edges are F+1 to Z. With the pin low for N clock
+periods, Z - F is at least N + 1 periods. The worst case is a fall that
+resolves late in the first plain flop together with a rise that resolves
+early. The two plain flops delay both ends of the reset alike. They add two
+cycles from the pin to the logic but nothing to the minimum length, apart
+from the one cycle that a late resolution at the fall can cost, which is
+counted here.
+
+Minimum length of rst_n
+-----------------------
+
+Every valid register of the 8-edge pipeline is cleared at the same reset
+edge, so the pipeline depth adds nothing. The length is set by the
+handshake. Let Tc and Tp be the ``clk`` and ``pclk`` periods.
+
+The APB side may raise a request at the last ``pclk`` edge at which it still
+sees the core domain out of reset, which is at most 2 Tp (plus a setup
+window) after F. The core side's accept decision for that request comes at
+most 3 Tc after the request rises, and it must not come after Z. Up to Z the
+reset consumes the rising change, and the APB side, which then sees the
+reset with its request high, correctly answers ``apb_pslverr``. After Z the
+core side would accept the request and run the access, while the APB side
+answers from the acknowledge as soon as it sees the reset end. That answer
+can be ``apb_pslverr`` for an access that then takes effect. The condition
+is Z - F >= 2 Tp + 3 Tc, which is 13 clock periods, so N + 1 >= 13.
+
+**rst_n must stay low for at least 12** ``clk`` **cycles**, that is 2 Tp +
+2 Tc at the specified clocks.
+
+The same length covers the other needs. The synchronous reset lasts at least
+13 periods, far more than the one ``pclk`` period plus a setup window that
+the APB side needs to see it. The acknowledge is final at the first reset
+edge, long before the APB side can see the reset end, so its answer after
+the reset is settled.
+
+Minimum length of presetn
+-------------------------
+
+An APB reset lowers the request at its first reset edge g. The core side
+sees the request low at most 3 Tc later, and from then on it injects
+nothing. An access injected just before then commits 5 Tc after its
+injection (edge 2 to edge 7), so the acknowledge can rise up to 7 Tc after
+g. Because the request is already low, it falls one ``clk`` period later.
+That pulse ends before g + 2 Tp, so the last ``pclk`` edge that can sample
+it is g + Tp, and the APB side can see it at decisions up to g + 3 Tp. The
+APB side waits for the acknowledge to be low before it raises a new request.
+If it left its reset before g + 3 Tp, it could raise a new request while the
+old pulse was still in its synchronizer, and then take that pulse for the
+new access's acknowledge. The first edge at which the APB side runs is g + k
+Tp for k reset edges, so k >= 3. With ``presetn`` low for M ``pclk``
+periods there are at least M + 1 reset edges.
+
+**presetn must stay low for at least 2** ``pclk`` **cycles.**
+
+Both clocks must keep running during either reset. The outcome of each
+reset for packets and for an APB access in each phase of the handshake is
+given in *Surat-SALU interface*, section "Resets at the ports".
+
+
+Protocol models
+===============
+
+Two small Murphi models check the control plane. They are run with ``make
+model``, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Model
+     - Scope
+     - Status
+   * - handshake
+     - The messages between the APB side and the core side, with
+       independent core and APB resets in every state. A message that a
+       state does not expect is an error. It checks that every access ends
+       exactly once, with its effect if and only if it was answered
+       ``OKAY``, and that the handshake cannot deadlock.
+     - not run yet
+   * - pipeline
+     - The unit's scoreboard, the three forward sources, control-plane
+       slots and half writes, cycle by cycle, at two indices and four
+       in-flight accesses. It checks data and order against a sequential
+       reference.
+     - not run yet
+
+This section will list what each model leaves out, and what its writer had
+to decide, when the model has run. Each counterexample becomes a testbench
+case.
+
+
+Modes and scan
+==============
+
+The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0,
+``clk`` runs at 1,000 ps and ``pclk`` at 5,000 ps, asynchronous to each
+other. In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case analysis
+and both clocks run at 10,000 ps. In ``shift``, ``test_mode`` bypasses the
+reset synchronizers, and every clock gate is forced on through its test
+enable.
+
+Every flop except those of the reset synchronizers is a scan flop. The
+chains stay within their clock domain and within their level, and no chain
+holds more than 800 flops. Each partition has two chains, which pass to top
+ports unchanged (bit 2u + c of ``scan_in`` and ``scan_out`` is chain c of
+unit u). The top's own six chains are bits 8 to 13. The chain counts are
+constants in ``salu_pkg`` and are checked against the flop counts at the
+first synthesis.
+
+Clock gates, memories and synchronizers are instantiated only through the
+wrappers ``salu_clock_gate``, ``salu_regfile``, ``salu_ram`` and
+``salu_sync``.
+
+
+Floorplan
+=========
+
+Top level
+---------
+
+The top outline is a rectangle twice as wide as it is tall. Header data
+enters on the west edge and results leave on the east edge, following the
+pipeline. The match result enters on the north edge. APB, clocks, resets,
+mode pins and scan enter on the south edge.
+
+The west band holds the header input registers along the west edge, the
+crossbars and hashes, the two action RAMs at its north end, and the APB
+slave and bridge at its south end. The RAMs stand side by side as a mirrored
+pair, the western one ``MY`` and the eastern one ``R0``, so that their pins
+(on the west side of an unmirrored macro) face a shared channel. A narrow
+east band holds the output registers.
+
+Between the bands, the four partitions sit in a 2 x 2 grid, with plain
+channels of at most 10 um between them. The north row is placed ``R0`` and
+the south row ``MX``. Both rows therefore have their south edges, which
+carry the clock, reset and scan pins, on the middle channel, and their
+memories along the die's outer edges. Mirroring about the x axis keeps every
+partition's inputs on the west and outputs on the east, so data flows west
+to east in every copy.
+
+Partition
+---------
+
+The four register-array macros stand along the partition's north edge as
+two mirrored pairs, ``MY`` to the west of ``R0`` in each pair, so that each
+pair's pins face a shared channel. No macro is rotated. The port registers
+lie along the west edge, the read, update and forwarding logic under the
+macros, and the result registers along the east edge.
+
+Pins and routing layers
+-----------------------
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Level
+     - West
+     - North
+     - East
+     - South
+   * - ``salu``
+     - 513
+     - 29
+     - 136
+     - 119
+   * - ``salu_unit``
+     - 285
+     - 0
+     - 34
+     - 7
+
+Partitions route on M1 to M5, with pins on M4 on the west and east edges and
+on M5 on the south edge. The busiest partition edge, the west edge, gives
+each pin about 0.22 um, which is between four and five M4 tracks. The top
+routes signals on M1 to M7 and crosses the partitions on M6 and M7. M8 and
+M9 carry power only.
+
+Macro placement, keep-outs, pin placement, channels and the power grid are
+written as scripts that find the objects by query.
+
+
+Clocking
+========
+
+The ``clk`` port is on the south edge below the middle channel. A placed
+trunk runs north to the crossing of the channels, where it branches to the
+four partition clock pins on the middle channel and to the west and east
+bands. The partition's own tree is balanced to about 150 ps from its pin.
+The top tree treats each partition clock pin as a sink with that internal
+delay, and it reaches the top's own registers at the same time as the
+partitions' registers. Registers on both sides of every boundary are
+therefore clocked within the skew budget. ``pclk`` has a small tree of its
+own in the south of the west band. It has no timing relation to ``clk``.
+
+The memories' inputs need 50 ps of hold in their typical-only views
+(estimate). Each register-array macro has 80 inputs driven by logic (its
+write mask is tied inside the wrapper), 320 in a unit, and each action RAM
+has 74. The register arrays' ``rclk`` and ``wclk`` pins and the action
+RAMs' ``clk`` pins are hung on the register tree by an early tap that runs
+ahead of the earliest register driving them. The advance at SS is given in the
+table below, and at FF it is only about 25 ps (estimate). The tap removes
+most of the hold buffers that these inputs would need, and it gives the
+memory read the same amount of extra time. The memory clock pins are
+disconnected before clock tree synthesis and reconnected to the tap after
+it. Where FF hold still fails at a memory input, one hold buffer is placed
+on that net.
+
+Clock tree synthesis estimates wires with M5 and M6 resistance, and the
+top's trunk is routed with double width and spacing. A partition's tree
+uses only the partition's layers.
+
+.. list-table:: Clock budgets at SS
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Budget
+     - Limit
+     - Plan
+   * - insertion delay, ``clk`` port to every register and memory clock pin
+     - 600 ps
+     - 400 ps: about 250 ps to each partition clock pin, then the
+       partition's own tree
+   * - skew across the hierarchy in the core domain, all registers and
+       memory clock pins
+     - 100 ps
+     - 90 ps: registers within 40 ps, memory taps 40 to 50 ps ahead
+   * - hold buffers, share of standard-cell area at each level
+     - 10%
+     - 5%
+   * - SLVT share of cells at each level
+     - 28%
+     - 15%
+
+Hold at the level boundaries is closed mainly by the balance of the two
+trees. The balance alone would need FF skew of about 24 ps between levels,
+so each partition also pads its own port paths to its -50 ps minimum delays
+(see "Port budgets" below). Flat timing of both levels with extracted
+parasitics at SS and FF is the check that both hold.
+
+
+Power
+=====
+
+Of the 3% static IR-drop allowance per rail, the partition takes 1% and the
+top 2%, because the drops of the two levels add.
+
+The partition's grid has rails on M1 and M2 along the rows and vertical
+straps on M5 over the whole outline, including the macros, whose M4 power
+pins are joined to the straps. The M5 straps are the partition's power pins.
+The top's grid adds horizontal straps on M8 and vertical straps on M9, which
+reach the partitions' M5 straps and the bands' own grid through via stacks.
+The M9 mesh is fed at points 50 um apart along each strap, standing for the
+chip's bump distribution above the stage.
+
+Each 128x64 macro counts 1.2 mW and each 256x64 macro 1.8 mW, 22.8 mW for
+the 18 macros. The top's share is close. A first estimate of 1.1 to 1.3
+W/mm2 gives 1.8 to 2.1% of drop with these feeds (estimate), so the M8
+and M9 straps are sized from the first power figure of the sustained
+workload.
+
+
+Sizes and margins
+=================
+
+Partition outline
+-----------------
+
+The partition's outline is fixed at RTL freeze for a starting utilization of
+56%:
+
+.. code-block:: text
+
+   core area = (standard-cell area after scan insertion + macro area) / 0.56
+
+The four register-array macros take 4 x 8.36 x 33.6 um, or 1,124 um2. The
+plan's first estimate of the outline is about 103 x 64 um (6,592 um2). At
+that utilization it leaves about 2,570 um2 for standard cells, which is
+about 0.12 um2 per cell at the cell count estimated below. The height leaves
+about 30 um of rows under the macros for the read, update and forwarding
+logic, and the width takes the rest of the area. The figures in the table
+are filled in from the first synthesis, and the outline is then recomputed
+with the formula.
+
+``SLOT_COUNT`` moves the size most, because it sets the instruction stores
+in the units and the per-slot select and mask tables in the top. It is 8 as
+planned and may be set from 4 to 12 after the first synthesis, to the value
+whose cell counts come nearest the estimates of 21,000 cells per partition
+and 14,000 in the top's own logic.
+
+.. list-table:: Measured sizes (filled in from the first synthesis)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Measured
+   * - ``salu_unit`` cells
+     - filled in from the first synthesis
+   * - ``salu`` own cells
+     - filled in from the first synthesis
+   * - ``salu_unit`` standard-cell area after scan
+     - filled in from the first synthesis
+   * - ``SLOT_COUNT`` chosen
+     - filled in from the first synthesis
+   * - ``salu_unit`` outline from the formula
+     - filled in from the first synthesis
+   * - ``salu`` outline
+     - filled in from the first synthesis
+
+Top outline
+-----------
+
+The top's width is the west band (about 52 um), two partition widths, one
+channel and the east band. Its height is two partition heights, one channel
+and the core margin. With the plan's partition estimate
+this gives about 284 x 142 um, of which the east band takes about 16 um and
+the margin about 4 um of the height. The west band holds the action RAM
+pair, 2 x 16.72 um wide and 42 um tall, with its shared pin channel.
+
+Port budgets
+------------
+
+The partition's port budgets are the project's own, derived from the top
+floorplan. One set must hold in all four placements, so it is set by the far
+column, and the near column has slack.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Ports
+     - Maximum
+     - Minimum
+     - Reason
+   * - inputs, ``func``
+     - 450 ps outside
+     - -50 ps
+     - An east-column input starts at an edge-3 register in the west band
+       and crosses the west column on M6 and M7. The 550 ps left inside
+       covers the pin-to-register paths and the array's read address, which
+       must meet the macro's setup after an early tap (estimate).
+   * - outputs, ``func``
+     - 500 ps outside
+     - -50 ps
+     - A west-column result crosses the east column to the east band, the
+       longest route of the stage. Every output leaves a register directly,
+       so the inside needs less than half the period.
+   * - every port, ``shift``
+     - 30% of the period
+     - 30% of the period
+     - Functional paths through the flops' data pins keep their checks
+       under case analysis, so every port needs a delay in ``shift`` too.
+
+The -50 ps minimums cover the FF clock skew between the levels (about 34 ps
+in the worst boundary case) and the 5% OCV on the unshared clock paths
+(about 12.5 ps). Each partition then pads its own port paths for hold in its
+own run, where the 8 ps hold uncertainty and the flops' hold times apply.
+The pads are the same in every copy, so no copy needs a fix of its own at
+the top. Port delays count from the mean clock arrival at the port
+registers, so a budget keeps its meaning before and after clock tree
+synthesis.
+
+The top's own port budgets are targets of the requirements and are listed in
+*Surat-SALU interface*, section "Ports".
+
+Timing margins
+--------------
+
+The register array's clock-to-output is 218 ps in its typical-only view and
+240 ps with the 10% derate on typical-only instances (estimate). Registering
+the bank-muxed word at edge 5 gives the memory read a stage of its own, so
+the update stage starts from flops. The same-index loop is then the
+limiting path, with the forward mux, a 32-bit compare, the enable table and
+the update select inside one clock period less 27 ps of setup
+uncertainty.
+
+Hold buffers at a memory input are needed only where the tap's FF advance does
+not cover the memory's hold. If every driven memory input in a unit needed
+one, the 320 buffers would take under 1% of its standard-cell area
+(estimate), well within the 5% plan.
+
+The static IR budget is split between the levels as given under "Power".
+
+
+Decisions
+=========
+
+The first plan was refined in these points, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - ``salu_unit`` has a two-bit ``cp_half_enable`` input, carried to the
+       update stage.
+     - The partition's 9-bit ``cp_addr`` cannot say which half of a word a
+       32-bit write changes.
+   * - The slot enable bit lives in the top's ``SELECT`` register, not in the
+       unit's store.
+     - The free-slot rule is evaluated in the top, and one bit then disables
+       the slot at both levels at once.
+   * - ``cp_rvalid`` completes every unit access, writes included, and comes
+       from the update stage.
+     - The top's acknowledge then rises on the commit edge itself, so the
+       acknowledge and the array write cannot be split by a reset.
+   * - Each reset synchronizer is followed by two plain flops, and only their
+       output is the synchronous reset.
+     - The synchronizer's output fell asynchronously while the logic sampled
+       it as data, so one stage could be cleared while the logic tracking it
+       was not.
+   * - The error flag and read data are held with the acknowledge and
+       cleared by neither reset.
+     - A timed-out access followed by a core reset was answered ``OKAY``.
+   * - ``ACTION[w].LO`` writes go to a staging register.
+     - The action RAM macro has no write mask.
+
+The plan also left these points open, and this specification fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Decision
+     - Reason
+   * - The APB side checks the core domain's reset state at every edge
+       until it raises the request, not only when the access phase begins.
+     - An access that waits for the previous acknowledge to fall could
+       otherwise raise its request during a core reset that it never
+       checked, and the minimum reset length would depend on that wait.
+   * - The core side injects a pending access only while it sees the
+       request high, and the acknowledge falls at the first edge at which it
+       sees the request low.
+     - These bound the acknowledge pulse that a late commit can leave after
+       an APB reset, which sets the minimum ``presetn`` length.
+   * - ``rst_n`` must be low for at least 12 ``clk`` cycles and ``presetn``
+       for at least 2 ``pclk`` cycles.
+     - These are the minimums derived under "Resets" from the
+       synchronizers, the plain flops, the pipeline and the handshake.
+   * - ``apb_prdata`` is zero whenever ``apb_pslverr`` is set.
+     - A checker can then compare it in every answer.
