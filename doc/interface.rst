@@ -981,7 +981,7 @@ Minimum lengths
 ---------------
 
 ``rst_n`` must be low for at least 12 ``clk`` cycles and ``presetn`` for at
-least 2 ``pclk`` cycles, with both clocks running. At power-up you must
+least 4 ``pclk`` cycles, with both clocks running. At power-up you must
 assert both. The derivation is in *Surat-SALU specification*, section
 "Resets".
 

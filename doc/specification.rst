@@ -416,7 +416,14 @@ new access's acknowledge. The first edge at which the APB side runs is g + k
 Tp for k reset edges, so k >= 3. With ``presetn`` low for M ``pclk``
 periods there are at least M + 1 reset edges.
 
-**presetn must stay low for at least 2** ``pclk`` **cycles.**
+This count gives M >= 2. The handshake model (see "Protocol models") also
+lets an accepted access end by its time-out at the moment the request
+falls, and takes the APB side out of reset two ``pclk`` periods after its
+request fell. In that model a 2-cycle reset lets the old acknowledge answer
+the next access, and 4 cycles are the least that pass, so the specification
+takes the model's figure.
+
+**presetn must stay low for at least 4** ``pclk`` **cycles.**
 
 Both clocks must keep running during either reset. The outcome of each
 reset for packets and for an APB access in each phase of the handshake is
@@ -801,7 +808,7 @@ The plan also left these points open, and this specification fixes them.
      - These bound the acknowledge pulse that a late commit can leave after
        an APB reset, which sets the minimum ``presetn`` length.
    * - ``rst_n`` must be low for at least 12 ``clk`` cycles and ``presetn``
-       for at least 2 ``pclk`` cycles.
+       for at least 4 ``pclk`` cycles.
      - These are the minimums derived under "Resets" from the
        synchronizers, the plain flops, the pipeline and the handshake.
    * - ``apb_prdata`` is zero whenever ``apb_pslverr`` is set.
