@@ -1,0 +1,54 @@
+# Surat-SALU build
+
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+include tools/salu_top.mk
+
+.PHONY: help
+help:
+	@echo "make test        what CI runs: function checks, the partition through placement, early sign-off"
+	@echo "make function    sign-off lock, design, bench and mutants at both levels"
+	@echo "make unit-ci     partition: synthesis, floorplan, placement, checks, equivalence"
+	@echo "make early       early sign-off of both levels' constraints"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make xprop       four-state start simulation"
+
+# Function checks of both levels
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function function-unit function-top
+function: function-unit function-top
+
+function-unit:
+	$(SIGNOFF) run signoff/salu_unit.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_unit
+
+function-top:
+	$(SIGNOFF) run signoff/salu.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu
+
+# Early sign-off: the placed partition and the synthesized top
+.PHONY: early early-unit early-top
+early: early-unit early-top
+
+early-unit: $(UNIT_PLACED_DEF)
+	$(SIGNOFF) run signoff/salu_unit.toml --early $(UNIT_PLACED_DEF) -j $(JOBS)
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/salu.toml --early $(TOP_NETLIST) -j $(JOBS)
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Four-state start simulation
+.PHONY: xprop
+xprop:
+	tools/xprop.sh
+
+# What CI runs
+.PHONY: test
+test: function unit-ci early

@@ -1,0 +1,52 @@
+# Stateful unit partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register array has a typical view only, so it takes twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Port drivers and loads
+# A session that writes timing views sets SDC_NO_DRIVERS, because a view would count the driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Delays count from the mean clock arrival at the registers
+set core [at_mean_arrival clk]
+
+# Packet and control-plane inputs, west edge
+set west_inputs [get_ports {pkt_* cp_*} -filter "direction == input"]
+set_input_delay {*}$core -max 450 $west_inputs
+set_input_delay {*}$core -min -50 $west_inputs
+
+# Control-plane answer, west edge
+set west_outputs [get_ports cp_* -filter "direction == output"]
+set_output_delay {*}$core -max 500 $west_outputs
+set_output_delay {*}$core -min -50 $west_outputs
+
+# Results, east edge
+set east_outputs [get_ports res_*]
+set_output_delay {*}$core -max 500 $east_outputs
+set_output_delay {*}$core -min -50 $east_outputs
+
+# Reset and scan, south edge
+# The scan enable stays free here, so the flow times and repairs the shift paths in this mode too.
+set south_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$core -max 450 $south_inputs
+set_input_delay {*}$core -min -50 $south_inputs
+set south_outputs [get_ports scan_out*]
+set_output_delay {*}$core -max 500 $south_outputs
+set_output_delay {*}$core -min -50 $south_outputs

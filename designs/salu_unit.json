@@ -1,0 +1,80 @@
+{
+  "top": "salu_unit",
+  "files": [
+    "rtl/salu_pkg.sv",
+    "rtl/salu_unit.sv",
+    "rtl/salu_unit_alu.sv",
+    "rtl/salu_unit_array.sv",
+    "rtl/salu_unit_decode.sv",
+    "rtl/salu_unit_port.sv",
+    "rtl/salu_unit_read.sv",
+    "rtl/salu_unit_store.sv",
+    "rtl/salu_unit_update.sv",
+    "rtl/salu_regfile.sv",
+    "rtl/salu_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "salu_tb",
+    "files": [
+      "rtl/salu.sv",
+      "rtl/salu_action.sv",
+      "rtl/salu_apb.sv",
+      "rtl/salu_control.sv",
+      "rtl/salu_hash.sv",
+      "rtl/salu_input.sv",
+      "rtl/salu_lane.sv",
+      "rtl/salu_output.sv",
+      "rtl/salu_ram.sv",
+      "rtl/salu_reset.sv",
+      "rtl/salu_slot_table.sv",
+      "rtl/salu_sync.sv",
+      "tb/salu_model.sv",
+      "tb/salu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_unit0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazards",
+      "+test=control",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/salu_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/salu_unit/config.mk",
+    "sdc": [
+      "constraints/salu_unit.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,63 @@
+# Stateful unit partition, layout settings
+
+export DESIGN_NAME = salu_unit
+export DESIGN_NICKNAME = salu_unit
+export PLATFORM = asap7
+export UNIT_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export REPOSITORY := $(abspath $(UNIT_DIR)/../..)
+
+# Libraries
+# Synthesis reads the slow corner with LVT first, so the layout lists the three flavours in that order.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Barred cells
+# The platform assigns this list after the design's settings, so it is overridden here. The thin cells
+# stay barred to ease routing, but the HB delay cells are freed for hold repair. DFFHQx4 has no scan
+# twin. Scan flops may be resized, but only the flow's scan step puts them in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* O2A1O1*xp*_ASAP7* AO*xp*_ASAP7* \
+  OA*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
+  XNOR2xp*_ASAP7* XOR2xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*
+
+# Constraints
+export UNIT_SDC = $(REPOSITORY)/constraints/salu_unit.func.sdc
+export SDC_FILE = $(UNIT_SDC)
+
+# Outline
+# Synthesized standard-cell area after scan (892.8 um2) plus four register arrays (1,123.6 um2) at 56% of
+# the core, on the site grid (0.054 by 0.270 um). The core is 1.44 times as wide as it is tall, which
+# leaves a 16 um band under the macro row for the datapath's horizontal wires.
+export CORE_AREA = 1.08 1.08 73.17 51.03
+export DIE_AREA = 0 0 74.25 52.11
+export UNIT_UTILIZATION = 56
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(UNIT_DIR)floorplan.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export IO_CONSTRAINTS = $(UNIT_DIR)pins.tcl
+export PDN_TCL = $(UNIT_DIR)pdn.tcl
+export POST_FLOORPLAN_TCL = $(UNIT_DIR)scan_swap.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export UNIT_SCAN_CHAINS = 2
+export UNIT_SCAN_LENGTH = 800
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(UNIT_DIR)macro_ties.tcl
+export POST_GLOBAL_PLACE_TCL = $(UNIT_DIR)scan_stitch.tcl
+export PLACE_DENSITY = 0.50
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UNIT_DIR)post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

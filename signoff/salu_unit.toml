@@ -1,0 +1,66 @@
+# Surat-SALU stateful unit partition
+include = "signoff/salu_unit.limits.toml"
+design = "designs/salu_unit.json"
+patience = 2
+
+[files]
+synth = "build/salu_unit/synth/salu_unit.v"
+def = "build/salu_unit/final/salu_unit.def"
+gds = "build/salu_unit/final/salu_unit.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/salu_unit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/salu_unit.shift.sdc"]
+
+# Partition budgets, derived in the specification's section on port budgets
+[[timing.port]]
+name = "pkt_*"
+modes = ["func"]
+input_ns = [-0.05, 0.45]
+
+[[timing.port]]
+name = "cp_*"
+modes = ["func"]
+input_ns = [-0.05, 0.45]
+output_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.05, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
