@@ -5,6 +5,9 @@ JOBS ?= 4
 
 .DEFAULT_GOAL := help
 
+# Create the build folder before the includes resolve its real path
+$(shell mkdir -p build)
+
 include tools/flow.mk
 include tools/salu_top.mk
 

@@ -1,0 +1,86 @@
+# Surat-SALU top, scan shift mode
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Shift mode forces the clock gates on and takes both resets straight from their pins.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode moves every scan flop to its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+# A session that writes timing views sets SDC_NO_DRIVERS, because a view would count the driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Every port, 30% of the shift period on its own clock
+# The APB port, its reset and chain 13 belong to pclk. In shift the reset pins bypass their synchronizers
+# and are driven with the scan clocks, so they are timed like the other inputs.
+set apb_chain 13
+set apb_filter "name =~ apb_* || name == presetn || name == scan_in\[$apb_chain\] || name == scan_out\[$apb_chain\]"
+set clocks_filter "name == clk || name == pclk"
+set apb_inputs [get_ports * -filter "direction == input && ($apb_filter)"]
+set apb_outputs [get_ports * -filter "direction == output && ($apb_filter)"]
+set core_inputs [get_ports * -filter "direction == input && !($apb_filter) && !($clocks_filter)"]
+set core_outputs [get_ports * -filter "direction == output && !($apb_filter)"]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$apb -max 3000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 3000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Bridge from pclk to clk
+set request_sync [get_cells u_control.u_request_sync.first*]
+set held_request [get_cells {u_apb.request_address* u_apb.request_wdata* u_apb.request_write*}]
+set copied_request [get_cells {u_control.address* u_control.wdata* u_control.write*}]
+# The request level enters a two-flop synchronizer, so only its wire is bounded, to one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+# The request synchronizer resolves the race between the clocks, so the request has no hold check.
+set_false_path -hold -from [get_clocks pclk] -to $request_sync
+# Address, data and direction are stable while the request is high and are copied two core cycles after it rises, so one core period bounds them.
+set_max_delay 1000 -ignore_clock_latency -from $held_request -to $copied_request
+# The held access cannot change while the core side copies it, so it has no hold check.
+set_false_path -hold -from $held_request -to $copied_request
+
+# Bridge from clk to pclk
+set ack_sync [get_cells u_apb.u_ack_sync.first*]
+set core_flag_sync [get_cells u_apb.u_core_reset_sync.first*]
+set held_answer [get_cells {u_control.read_data* u_control.error*}]
+set answer [get_cells {u_apb.apb_prdata* u_apb.apb_pslverr*}]
+# The acknowledge level enters a two-flop synchronizer, so only its wire is bounded, to one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_control.ack*] -to $ack_sync
+# The acknowledge synchronizer resolves the race between the clocks, so the acknowledge has no hold check.
+set_false_path -hold -from [get_cells u_control.ack*] -to $ack_sync
+# The core-in-reset flag enters a two-flop synchronizer, so only its wire is bounded, to one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_core_reset.pipelined_n*] -to $core_flag_sync
+# The core-in-reset synchronizer resolves the race between the clocks, so the flag has no hold check.
+set_false_path -hold -from [get_cells u_core_reset.pipelined_n*] -to $core_flag_sync
+# Read data and error are loaded with the acknowledge and held while it is high, and the APB side reads them two pclk cycles after it rises, so one core period bounds them.
+set_max_delay 1000 -ignore_clock_latency -from $held_answer -to $answer
+# The held answer cannot change while the APB side takes it, so it has no hold check.
+set_false_path -hold -from $held_answer -to $answer
