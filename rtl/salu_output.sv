@@ -20,9 +20,11 @@ module salu_output (
   end
 
   // Copy the unit results at edge 8
+  // Data and predicates are cleared with the valids, since the units' outputs still hold a result on
+  // the first edge of a reset.
   always_ff @(posedge clk) begin
-    res_data <= unit_data;
-    res_pred <= unit_pred;
+    res_data <= {128{~reset}} & unit_data;
+    res_pred <= {4{~reset}} & unit_pred;
   end
 
 endmodule

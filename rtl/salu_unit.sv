@@ -66,6 +66,7 @@ module salu_unit
   logic update_write;
   logic [8:0] update_index;
   logic [63:0] update_word;
+  logic [63:0] array_word;
   logic writeback_write;
   logic [8:0] writeback_index;
   logic [63:0] writeback_word;
@@ -126,7 +127,7 @@ module salu_unit
     .read_data     (array_data),
     .write_enable  (update_write),
     .write_index   (update_index),
-    .write_data    (update_word)
+    .write_data    (array_word)
   );
 
   salu_unit_read u_read (
@@ -184,6 +185,7 @@ module salu_unit
     .update_write        (update_write),
     .update_index        (update_index),
     .update_word         (update_word),
+    .array_word          (array_word),
     .writeback_write     (writeback_write),
     .writeback_index     (writeback_index),
     .writeback_word      (writeback_word),
@@ -194,6 +196,6 @@ module salu_unit
 
   // Answer the control plane from the update stage
   assign cp_rvalid = update_control;
-  assign cp_rdata = update_word;
+  assign cp_rdata = array_word;
 
 endmodule

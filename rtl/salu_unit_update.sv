@@ -20,6 +20,7 @@ module salu_unit_update
   output logic         update_write,
   output logic [8:0]   update_index,
   output logic [63:0]  update_word,
+  output logic [63:0]  array_word,
   output logic         writeback_write,
   output logic [8:0]   writeback_index,
   output logic [63:0]  writeback_word,
@@ -58,6 +59,8 @@ module salu_unit_update
   );
 
   // Register the update stage
+  // array_word is a copy of update_word for the array's write data and cp_rdata, which keeps those
+  // loads off the same-index loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_packet <= 1'b0;
@@ -73,6 +76,7 @@ module salu_unit_update
   always_ff @(posedge clk) begin
     update_index <= read_index;
     update_word <= new_word;
+    array_word <= new_word;
     update_result <= result;
     update_take_low <= read_instruction.result[RESULT_NEW_LOW];
     update_take_high <= read_instruction.result[RESULT_NEW_HIGH];
