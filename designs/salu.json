@@ -63,9 +63,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4 +cycles=40000",
       "+test=hazards",
+      "+test=hazards +seed=2",
       "+test=control",
-      "+test=resets"
+      "+test=resets",
+      "+test=xprop"
     ]
   },
   "spec": "doc/specification.rst",
