@@ -7,8 +7,10 @@ through it step by step: packets and control-plane accesses on one word,
 resets in each phase of a transfer, area and pins against the floorplan, and
 the timing, clock and hold budgets at both corners. Findings R1 to R11 came
 from the first review of the plan and S1 to S3 from a second one. Each
-finding below has a failing case, and the plan was fixed for each. No
-covering test or run has been made yet.
+finding below has a failing case, and the plan was fixed for each. Rows M1
+to M3 came from the handshake model, which was run on the corrected plan.
+The status column gives the covering run's outcome on the RTL as it now
+stands, or says that the run has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ covering test or run has been made yet.
        edge 5.
      - testbench hazards run (same index 1 to 4 slots apart, in one bank and
        across banks, and P0, P1, P2 on indices 5, 9, 5), pipeline model
-     - not run yet
+     - passed (hazards runs, pipeline model)
    * - R2
      - With ``match_enable`` = 0001 at one packet per cycle, an access to
        unit 2 waited for ``hdr_valid`` low, which never came, so
@@ -40,7 +42,7 @@ covering test or run has been made yet.
        for the action RAM when it uses no unit. An access that finds no
        free slot in 256 core cycles ends with ``apb_pslverr``.
      - testbench control run
-     - not run yet
+     - passed (control run)
    * - R3
      - A slot's selects, masks and instruction words are written tens of
        cycles apart, so a packet could hash with the new fields and update
@@ -49,7 +51,7 @@ covering test or run has been made yet.
      - A slot enable bit, and a rule that a slot is rewritten only while it
        is disabled.
      - testbench control run
-     - not run yet
+     - passed (control and random runs)
    * - R4
      - Writing only the high half committed the word with a stale low half,
        and a read-modify-write in software lost the packets counted in its
@@ -60,7 +62,7 @@ covering test or run has been made yet.
        ``SNAPSHOT``.
      - testbench control run (a low-half counter under traffic while the
        high half is written)
-     - not run yet
+     - passed (control run)
    * - R5
      - A write W1 was accepted and waiting for a slot when ``presetn``
        cleared the APB side. A read R2 then raised the request and completed
@@ -71,7 +73,7 @@ covering test or run has been made yet.
        only while it sees the acknowledge low, through a synchronizer that
        no reset clears.
      - testbench resets run, handshake model
-     - not run yet
+     - passed (resets run, handshake model)
    * - R6
      - A write committed at edge 7, then ``rst_n`` cleared the acknowledge
        before the APB side saw it, so the access ended with
@@ -82,7 +84,7 @@ covering test or run has been made yet.
        synchronizer, edge register and acknowledge are cleared by neither
        reset. After a core reset the answer follows the acknowledge.
      - testbench resets run, handshake model
-     - not run yet
+     - passed (resets run, handshake model)
    * - R7
      - After both resets, slot 0 with cleared fields was an enabled
        instruction on unwritten memory, so ``res_pred`` was X while
@@ -91,7 +93,7 @@ covering test or run has been made yet.
      - A slot enable bit cleared by the core reset. A disabled slot leaves
        its unit idle.
      - four-state simulation
-     - not run yet
+     - passed (four-state run)
    * - R8
      - In ``shift`` about 590 inputs and 170 outputs had no delay, and the
        ``clk`` to ``pclk`` crossing was timed as synchronous.
@@ -112,7 +114,7 @@ covering test or run has been made yet.
      - trial synthesis and placement of ``salu_unit``, paths from the
        register-array clock pins at SS, testbench hazards run at 3 slots
        apart
-     - not run yet
+     - placed: paths from the clock pins have +481 ps of slack at SS (run 103); hazards run passed
    * - R10
      - Registers spread over 60 ps plus a memory tap 50 ps ahead gave 110 ps
        of skew, and a 30 ps tap at SS was 17 ps at FF, which left -2 ps of
@@ -144,14 +146,14 @@ covering test or run has been made yet.
        the synchronous reset. The unit's completion comes from the update
        stage, so the acknowledge rises on the commit edge itself.
      - testbench resets run, handshake model
-     - not run yet
+     - passed (resets run, handshake model)
    * - S2
      - The partition's 9-bit ``cp_addr`` cannot say which half of a word a
        32-bit write changes.
      - medium
      - A two-bit ``cp_half_enable`` input carried to the update stage.
      - testbench control run
-     - not run yet
+     - passed (control run)
    * - S3
      - An access that timed out had its acknowledge high with an error. A
        core reset followed before the APB side saw it, and the access was
@@ -161,4 +163,32 @@ covering test or run has been made yet.
        cleared by neither reset. After a core reset with the acknowledge
        high, the answer follows the held flag.
      - testbench resets run, handshake model
-     - not run yet
+     - passed (resets run, handshake model)
+   * - M1
+     - The APB side checked the core-reset flag only when an access
+       began. An access that waited for the previous acknowledge to fall
+       raised its request during a core reset, the reset ended before the
+       core side saw it, and the write took effect while ``apb_pslverr``
+       was answered.
+     - high
+     - The request is raised only while the synchronized flag shows the
+       core domain out of reset, checked at every edge until it is raised.
+     - handshake model, testbench resets run
+     - passed
+   * - M2
+     - ``presetn`` cleared the core-reset flag's synchronizer to "out of
+       reset". For two ``pclk`` cycles after an APB reset inside a long
+       core reset the APB side raised a request, which the core side
+       accepted after its reset while ``apb_pslverr`` was answered.
+     - high
+     - The synchronizer clears to "in reset".
+     - handshake model
+     - passed
+   * - M3
+     - An access that the core side had accepted timed out or was injected
+       just as ``presetn`` lowered its request, so its acknowledge rose
+       after a 2-cycle APB reset had ended and answered the next access.
+     - high
+     - ``presetn`` must be low for at least 4 ``pclk`` cycles.
+     - handshake model, testbench resets run at that length
+     - passed
