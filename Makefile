@@ -9,6 +9,7 @@ JOBS ?= 4
 $(shell mkdir -p build)
 
 include tools/flow.mk
+include tools/unit_backend.mk
 include tools/salu_top.mk
 
 .PHONY: help
@@ -16,6 +17,7 @@ help:
 	@echo "make test        what CI runs: function checks, the partition through placement, early sign-off"
 	@echo "make function    sign-off lock, design, bench and mutants at both levels"
 	@echo "make unit-ci     partition: synthesis, floorplan, placement, checks, equivalence"
+	@echo "make unit-final  partition: clock tree, routing, ECO, GDS (unit-views, unit-signoff after it)"
 	@echo "make early       early sign-off of both levels' constraints"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make xprop       four-state start simulation"

@@ -59,8 +59,22 @@ load_ff = 5.0
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The action RAM stands in the top's RTL, which is the partition's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["pkt_slot[3]"]
+reason = "pkt_slot is four bits wide at every SLOT_COUNT, and the top sends a slot below SLOT_COUNT (8) with pkt_valid, as the Surat-SALU interface states for pkt_slot, so its top bit is not read"
+
+# Power of the sustained workload, which gives the activity of the register arrays too
+[power]
+workload = "test=workload"

@@ -58,6 +58,16 @@ export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
 # Clock tree
+# The tree is built from LVT buffers, with a bound on the skew and a slew at the register pins well
+# under the 60 ps that the typical corner allows, since it is built at SS. The rule for wide trunks is
+# given after the tree, so the tree builder applies none of its own.
+export PRE_CTS_TCL = $(UNIT_DIR)cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20 -max_slew 45 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UNIT_DIR)post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(UNIT_DIR)global_route.tcl

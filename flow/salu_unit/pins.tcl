@@ -34,7 +34,10 @@ foreach names [list [port_names res_valid] [port_names res_pred] [port_names res
 }
 
 # Clock, reset and scan, south edge
-# The clock pin sits in the middle of the edge, below the middle of the partition's clock tree.
-place_pin -pin_name clk -layer M5 -location [list [expr {round($die_width / 2.0 / 0.048) * 0.048 + 0.012}] 0]
+# The clock pin sits in the middle of the edge, below the middle of the partition's clock tree. Its
+# centre is half a pin above the edge, so the pin lies inside the die like the pins that the placer puts.
+set clock_pin {0.024 0.084}
+set clock_x [expr {round($die_width / 2.0 / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M5 -pin_size $clock_pin -location [list $clock_x [expr {[lindex $clock_pin 1] / 2.0}]]
 set south [concat [port_names rst_n] [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]
 set_io_pin_constraint -region bottom:* -pin_names $south

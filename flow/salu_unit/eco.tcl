@@ -1,0 +1,112 @@
+# ECO round on the routed partition
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(UNIT_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Read the constraints as after the tree
+# Port delays count from the mean clock arrival at the registers, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(UNIT_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and count what fails
+proc extract_and_count {stage} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set counts [dict create \
+        setup [worst_slack -max] \
+        setup_tns [total_negative_slack -max] \
+        hold [worst_slack -min] \
+        hold_tns [total_negative_slack -min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    puts [format "ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew, %d capacitance and %d fanout violations" \
+        $stage [dict get $counts setup] [dict get $counts setup_tns] [dict get $counts hold] [dict get $counts hold_tns] \
+        [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+    return $counts
+}
+set before [extract_and_count "before"]
+
+# Repair only if something fails
+set failing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 ||
+                   [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]}]
+if {$failing} {
+
+    # Note every cell's master and place
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair on the extracted wires
+    # Fillers come out first, so repairs find room. Cells that are already placed are locked while the
+    # new and resized cells are legalized, so the routes of the rest stay valid.
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -setup_margin 0 -hold_margin 5
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Take the wires off every net whose cells changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $touched} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [llength $touched] nets to route again"
+
+    # Route the changes and fill the rows again
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    extract_and_count "after"
+}
+
+# Report the share of hold buffers
+# The repair names its hold buffers hold*, and their area must stay under 10% of the standard cells.
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron] ** 2)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+puts [format "ECO: hold buffers %.1f um2 of %.1f um2 of standard cells, %.1f%%" $hold_area $cell_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+
+# Write the result as the fill stage of this flow variant
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
