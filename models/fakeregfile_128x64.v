@@ -17,21 +17,20 @@ module fakeregfile_128x64 (
   reg [6:0] write_address;
   realtime read_time;
   realtime write_time;
-  integer read_count;
-  integer spoiled_read;
+  reg spoiled;
 
   initial begin
     read_time = -1.0;
     write_time = -2.0;
-    read_count = 0;
-    spoiled_read = -1;
+    spoiled = 1'b0;
   end
 
   // Read on an enabled edge
   // A write to the same address on the same edge spoils the read, whichever edge the simulator runs first.
+  // The spoiled flag changes with nonblocking assignments only, so the word read on the previous edge
+  // stays visible to every flop that samples it on this one.
   always @(posedge rclk) begin
     if (ren_in) begin
-      read_count = read_count + 1;
       read_time = $realtime;
       read_address = raddr_in;
       if (write_time == $realtime && write_address == raddr_in) begin
@@ -39,6 +38,7 @@ module fakeregfile_128x64 (
       end else begin
         read_word <= memory[raddr_in];
       end
+      spoiled <= 1'b0;
     end
   end
 
@@ -49,11 +49,11 @@ module fakeregfile_128x64 (
       write_address = waddr_in;
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       if (read_time == $realtime && read_address == waddr_in) begin
-        spoiled_read = read_count;
+        spoiled <= 1'b1;
       end
     end
   end
 
-  assign rdata_out = (spoiled_read == read_count) ? {64{1'bx}} : read_word;
+  assign rdata_out = spoiled ? {64{1'bx}} : read_word;
 
 endmodule
