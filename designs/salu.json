@@ -69,6 +69,7 @@
       "+test=hazards +seed=2",
       "+test=control",
       "+test=resets",
+      "+test=configuration",
       "+test=xprop"
     ]
   },

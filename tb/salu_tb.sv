@@ -51,6 +51,7 @@ module salu_tb;
   logic         pclk = 1'b0;
   logic         rst_n = 1'b1;
   logic         presetn = 1'b1;
+  logic         test_mode = 1'b0;
   logic         hdr_valid = 1'b0;
   logic [511:0] hdr_data = '0;
   logic [8:0]   match_addr = '0;
@@ -74,7 +75,7 @@ module salu_tb;
     .pclk         (pclk),
     .rst_n        (rst_n),
     .presetn      (presetn),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      ({SCAN_CHAINS{1'b0}}),
     .scan_out     (scan_out),
@@ -201,6 +202,7 @@ module salu_tb;
   bit [8:0]       sparse_index = 9'h0;
   int             sparse_percent = 75;
   int             sparse_count = 0;
+  longint         busy_gap_edge = -1;
   bit [8:0]       action_pool [$];
   bit [8:0]       recent [UNITS][4];
   int             random_valid_percent = 85;
@@ -243,167 +245,241 @@ module salu_tb;
   longint count_last = -1;
   longint updates_counted = 0;
 
-  // header data
-  function automatic bit [511:0] random_header();
-    bit [511:0] data;
-    for (int c = 0; c < CONTAINERS; c++) begin
-      if (rng.chance(40))
-        data[32 * c +: 32] = value_pool[rng.below(8)];
-      else
-        data[32 * c +: 32] = rng.next32();
-    end
-    return data;
-  endfunction
+  // Packet and instruction generators. They are methods of a class, which Verilator compiles once, because a
+  // module function is copied into each of its calls.
+  class stimulus_generator;
 
-  function automatic bit [8:0] pick_action_word();
-    bit [8:0] word;
-    for (int tries = 0; tries < 8; tries++) begin
-      word = action_pool[rng.below(action_pool.size())];
-      if (!(lock.active && lock.space == SPACE_ACTION && lock.word == int'(word)))
-        return word;
-    end
-    return action_pool[0];
-  endfunction
-
-  // Steer a unit to a word through A, which works for slots that hash A[8:0] alone.
-  function automatic void steer(inout packet_t p, input int unit, input bit [8:0] index);
-    int slot;
-    int sel_a;
-    slot = model.unit_slot(p, unit);
-    if (slot >= SLOT_COUNT)
-      return;
-    if (model.mask_a[unit][slot] != 32'h1FF || model.mask_b[unit][slot] != 32'h0)
-      return;
-    sel_a = int'(model.select[unit][slot][3:0]);
-    p.data[32 * sel_a +: 9] = model.source_for_index(unit, index);
-  endfunction
-
-  function automatic packet_t index_packet(bit [3:0] enable, bit [15:0] slots, bit [3:0][8:0] indices,
-                                           bit [8:0] address);
-    packet_t p;
-    p.valid = 1'b1;
-    p.data = random_header();
-    p.addr = address;
-    p.enable = enable;
-    p.slots = slots;
-    for (int u = 0; u < UNITS; u++) begin
-      if (enable[u])
-        steer(p, u, indices[u]);
-    end
-    for (int u = 0; u < UNITS; u++) begin
-      if (model.uses(p, u) && model.index_of(p, u) != indices[u])
-        fail($sformatf("bench: unit %0d could not be steered to word %0d", u, indices[u]));
-    end
-    return p;
-  endfunction
-
-  function automatic packet_t idle_packet();
-    packet_t p;
-    p.valid = 1'b0;
-    p.data = rng.chance(50) ? random_header() : '0;
-    p.addr = 9'(rng.next32());
-    p.enable = 4'(rng.next32());
-    p.slots = 16'(rng.next32());
-    return p;
-  endfunction
-
-  function automatic packet_t random_packet();
-    packet_t p;
-    p.valid = rng.chance(random_valid_percent);
-    p.data = random_header();
-    p.addr = pick_action_word();
-    p.enable = 4'b0;
-    for (int u = 0; u < UNITS; u++) begin
-      p.enable[u] = rng.chance(random_enable_percent);
-      if (rng.chance(85))
-        p.slots[4 * u +: 4] = 4'(rng.below(random_slot_limit < SLOT_COUNT ? random_slot_limit : SLOT_COUNT));
-      else
-        p.slots[4 * u +: 4] = 4'(rng.below(16));
-    end
-    return p;
-  endfunction
-
-  function automatic packet_t full_packet();
-    packet_t p;
-    bit [8:0] index;
-    p.valid = 1'b1;
-    p.data = random_header();
-    p.addr = pick_action_word();
-    p.enable = 4'hF;
-    for (int u = 0; u < UNITS; u++) begin
-      if (rng.chance(70)) begin
-        p.slots[4 * u +: 4] = 4'd0;
-        index = rng.chance(60) ? recent[u][rng.below(4)] : 9'(rng.next32());
-        steer(p, u, index);
-      end else begin
-        p.slots[4 * u +: 4] = 4'(rng.range(1, 3));
+    function bit [511:0] random_header();
+      bit [511:0] data;
+      for (int c = 0; c < CONTAINERS; c++) begin
+        if (rng.chance(40))
+          data[32 * c +: 32] = value_pool[rng.below(8)];
+        else
+          data[32 * c +: 32] = rng.next32();
       end
-    end
-    return p;
-  endfunction
+      return data;
+    endfunction
 
-  function automatic packet_t busy_packet();
-    packet_t p;
-    p.valid = 1'b1;
-    p.data = random_header();
-    p.addr = pick_action_word();
-    p.enable = busy_units;
-    p.slots = 16'h0;
-    for (int u = 0; u < UNITS; u++)
-      p.slots[4 * u +: 4] = 4'(busy_slot[u]);
-    for (int u = 0; u < UNITS; u++) begin
-      if (busy_units[u])
-        steer(p, u, busy_index[u]);
-    end
-    return p;
-  endfunction
+    function bit [8:0] pick_action_word();
+      bit [8:0] word;
+      for (int tries = 0; tries < 8; tries++) begin
+        word = action_pool[rng.below(action_pool.size())];
+        if (!(lock.active && lock.space == SPACE_ACTION && lock.word == int'(word)))
+          return word;
+      end
+      return action_pool[0];
+    endfunction
 
-  function automatic packet_t sparse_packet();
-    packet_t p;
-    p.valid = 1'b1;
-    p.data = random_header();
-    p.addr = pick_action_word();
-    p.enable = 4'b0;
-    p.slots = 16'h0;
-    p.slots[4 * sparse_unit +: 4] = 4'(sparse_slot);
-    if (rng.chance(sparse_percent)) begin
-      p.enable[sparse_unit] = 1'b1;
-      steer(p, sparse_unit, sparse_index);
-    end
-    return p;
-  endfunction
+    // Steer a unit to a word through A, which works for slots that hash A[8:0] alone.
+    function void steer(inout packet_t p, input int unit, input bit [8:0] index);
+      int slot;
+      int sel_a;
+      slot = model.unit_slot(p, unit);
+      if (slot >= SLOT_COUNT)
+        return;
+      if (model.mask_a[unit][slot] != 32'h1FF || model.mask_b[unit][slot] != 32'h0)
+        return;
+      sel_a = int'(model.select[unit][slot][3:0]);
+      p.data[32 * sel_a +: 9] = model.source_for_index(unit, index);
+    endfunction
 
-  function automatic bit config_locked(int unit, int slot);
-    if (!lock.active)
-      return 1'b0;
-    case (lock.space)
-      SPACE_SEED: return lock.unit == unit;
-      SPACE_SELECT, SPACE_MASK_A, SPACE_MASK_B, SPACE_COND, SPACE_UPDATE_LO, SPACE_UPDATE_HI:
-        return lock.unit == unit && lock.slot == slot;
-      default: return 1'b0;
-    endcase
-  endfunction
-
-  // Keep generated packets off whatever the control plane is changing, and off unknown memory.
-  function automatic packet_t keep_clear(packet_t p);
-    if (!p.valid)
+    function packet_t index_packet(bit [3:0] enable, bit [15:0] slots, bit [3:0][8:0] indices,
+                                             bit [8:0] address);
+      packet_t p;
+      p.valid = 1'b1;
+      p.data = random_header();
+      p.addr = address;
+      p.enable = enable;
+      p.slots = slots;
+      for (int u = 0; u < UNITS; u++) begin
+        if (enable[u])
+          steer(p, u, indices[u]);
+      end
+      for (int u = 0; u < UNITS; u++) begin
+        if (model.uses(p, u) && model.index_of(p, u) != indices[u])
+          fail($sformatf("bench: unit %0d could not be steered to word %0d", u, indices[u]));
+      end
       return p;
-    if (action_pool.size() > 0 && lock.active && lock.space == SPACE_ACTION && lock.word == int'(p.addr))
+    endfunction
+
+    function packet_t idle_packet();
+      packet_t p;
+      p.valid = 1'b0;
+      p.data = rng.chance(50) ? random_header() : '0;
+      p.addr = 9'(rng.next32());
+      p.enable = 4'(rng.next32());
+      p.slots = 16'(rng.next32());
+      return p;
+    endfunction
+
+    function packet_t random_packet();
+      packet_t p;
+      p.valid = rng.chance(random_valid_percent);
+      p.data = random_header();
       p.addr = pick_action_word();
-    for (int u = 0; u < UNITS; u++) begin
-      if (p.enable[u]) begin
-        if (config_locked(u, model.unit_slot(p, u))) begin
-          p.enable[u] = 1'b0;
-        end else if (model.uses(p, u)) begin
-          if (lock.active && lock.space == SPACE_ARRAY && lock.unit == u && lock.word == int'(model.index_of(p, u)))
-            p.enable[u] = 1'b0;
-          else if (!model.predictable(p, u))
-            p.enable[u] = 1'b0;
+      p.enable = 4'b0;
+      for (int u = 0; u < UNITS; u++) begin
+        p.enable[u] = rng.chance(random_enable_percent);
+        if (rng.chance(85))
+          p.slots[4 * u +: 4] = 4'(rng.below(random_slot_limit < SLOT_COUNT ? random_slot_limit : SLOT_COUNT));
+        else
+          p.slots[4 * u +: 4] = 4'(rng.below(16));
+      end
+      return p;
+    endfunction
+
+    function packet_t full_packet();
+      packet_t p;
+      bit [8:0] index;
+      p.valid = 1'b1;
+      p.data = random_header();
+      p.addr = pick_action_word();
+      p.enable = 4'hF;
+      for (int u = 0; u < UNITS; u++) begin
+        if (rng.chance(70)) begin
+          p.slots[4 * u +: 4] = 4'd0;
+          index = rng.chance(60) ? recent[u][rng.below(4)] : 9'(rng.next32());
+          steer(p, u, index);
+        end else begin
+          p.slots[4 * u +: 4] = 4'(rng.range(1, 3));
         end
       end
-    end
-    return p;
-  endfunction
+      return p;
+    endfunction
+
+    function packet_t busy_packet();
+      packet_t p;
+      p.valid = 1'b1;
+      p.data = random_header();
+      p.addr = pick_action_word();
+      p.enable = busy_units;
+      p.slots = 16'h0;
+      for (int u = 0; u < UNITS; u++)
+        p.slots[4 * u +: 4] = 4'(busy_slot[u]);
+      for (int u = 0; u < UNITS; u++) begin
+        if (busy_units[u])
+          steer(p, u, busy_index[u]);
+      end
+      return p;
+    endfunction
+
+    function packet_t sparse_packet();
+      packet_t p;
+      p.valid = 1'b1;
+      p.data = random_header();
+      p.addr = pick_action_word();
+      p.enable = 4'b0;
+      p.slots = 16'h0;
+      p.slots[4 * sparse_unit +: 4] = 4'(sparse_slot);
+      if (rng.chance(sparse_percent)) begin
+        p.enable[sparse_unit] = 1'b1;
+        steer(p, sparse_unit, sparse_index);
+      end
+      return p;
+    endfunction
+
+    function bit config_locked(int unit, int slot);
+      if (!lock.active)
+        return 1'b0;
+      case (lock.space)
+        SPACE_SEED: return lock.unit == unit;
+        SPACE_SELECT, SPACE_MASK_A, SPACE_MASK_B, SPACE_COND, SPACE_UPDATE_LO, SPACE_UPDATE_HI:
+          return lock.unit == unit && lock.slot == slot;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // Keep generated packets off whatever the control plane is changing, and off unknown memory.
+    function packet_t keep_clear(packet_t p);
+      if (!p.valid)
+        return p;
+      if (action_pool.size() > 0 && lock.active && lock.space == SPACE_ACTION && lock.word == int'(p.addr))
+        p.addr = pick_action_word();
+      for (int u = 0; u < UNITS; u++) begin
+        if (p.enable[u]) begin
+          if (config_locked(u, model.unit_slot(p, u))) begin
+            p.enable[u] = 1'b0;
+          end else if (model.uses(p, u)) begin
+            if (lock.active && lock.space == SPACE_ARRAY && lock.unit == u && lock.word == int'(model.index_of(p, u)))
+              p.enable[u] = 1'b0;
+            else if (!model.predictable(p, u))
+              p.enable[u] = 1'b0;
+          end
+        end
+      end
+      return p;
+    endfunction
+
+    // packet for one unit on a word through an index slot, other units idle
+    function packet_t unit_packet(int unit, int slot, bit [8:0] index);
+      bit [3:0]      enable;
+      bit [15:0]     slots;
+      bit [3:0][8:0] indices;
+      enable = 4'b0;
+      enable[unit] = 1'b1;
+      slots = 16'h0;
+      slots[4 * unit +: 4] = 4'(slot);
+      indices = '0;
+      indices[unit] = index;
+      return index_packet(enable, slots, indices, pick_action_word());
+    endfunction
+
+    function bit [31:0] random_cond();
+      return cond_word(3'(rng.below(8)), 3'(rng.below(8)), 3'(rng.below(8)), 3'(rng.below(8)), 3'(rng.below(8)),
+                       3'(rng.below(8)), 3'(rng.below(8)), 4'(rng.below(16))) | (rng.next32() & ~COND_BITS);
+    endfunction
+
+    function bit [15:0] random_update_field();
+      bit [3:0] op;
+      op = rng.chance(85) ? 4'(rng.below(10)) : 4'(rng.range(10, 15));
+      return update_field(op, 2'(rng.below(4)), 4'(rng.below(16)));
+    endfunction
+
+    function bit [31:0] random_update();
+      return update_word(random_update_field(), random_update_field()) | (rng.next32() & ~UPDATE_BITS);
+    endfunction
+
+    function bit [31:0] random_mask();
+      bit [31:0] mask;
+      mask = 32'h0;
+      repeat (rng.range(1, 3))
+        mask[rng.below(32)] = 1'b1;
+      return mask;
+    endfunction
+
+    function bit [15:0] unmapped_address();
+      bit [15:0] address;
+      int        u;
+      u = rng.below(UNITS);
+      case (rng.below(9))
+        0: address = 16'h0004 + 16'(4 * rng.below(3));
+        1: address = 16'h0020 + 16'(4 * rng.below(248));
+        2: address = address_select(u, rng.below(SLOT_COUNT), 3);
+        3: address = (SLOT_COUNT < 16) ? address_select(u, rng.range(SLOT_COUNT, 15), rng.below(4)) : 16'h0800;
+        4: address = 16'h0800 + 16'(4 * rng.below(512));
+        5: address = address_instruction(u, rng.below(SLOT_COUNT), 3);
+        6: address = (SLOT_COUNT < 16) ? address_instruction(u, rng.range(SLOT_COUNT, 15), rng.below(4)) : 16'h2400;
+        7: address = 16'h2400 + 16'(4 * rng.below(16'h700));
+        default: address = 16'h8000 + 16'(4 * rng.below(16'h2000));
+      endcase
+      return address | 16'(rng.below(4));
+    endfunction
+
+    function int some_slot();
+      if (SLOT_COUNT < 16 && rng.chance(8))
+        return rng.range(SLOT_COUNT, 15);
+      return rng.below(SLOT_COUNT);
+    endfunction
+
+    function int some_word(int unit);
+      if (rng.chance(60))
+        return int'(recent[unit][rng.below(4)]);
+      return rng.below(WORDS);
+    endfunction
+
+  endclass
+
+  stimulus_generator stimulus = new();
 
   function automatic void apply_slot_cp();
     if (!slot_cp_pending)
@@ -508,15 +584,17 @@ module salu_tb;
       end
     end else begin
       case (traffic)
-        TRAFFIC_RANDOM: p = keep_clear(random_packet());
-        TRAFFIC_FULL:   p = keep_clear(full_packet());
+        TRAFFIC_RANDOM: p = stimulus.keep_clear(stimulus.random_packet());
+        TRAFFIC_FULL:   p = stimulus.keep_clear(stimulus.full_packet());
         TRAFFIC_BUSY: begin
-          p = keep_clear(busy_packet());
-          if (!in_reset && !lock.active && (p.enable & busy_units) != busy_units)
+          p = stimulus.keep_clear(stimulus.busy_packet());
+          if (edge_next == busy_gap_edge)
+            p.enable = 4'b0;
+          else if (!in_reset && !lock.active && (p.enable & busy_units) != busy_units)
             fail("bench: a busy unit was left idle");
         end
-        TRAFFIC_SPARSE: p = sparse_packet();
-        default:        p = idle_packet();
+        TRAFFIC_SPARSE: p = stimulus.sparse_packet();
+        default:        p = stimulus.idle_packet();
       endcase
     end
 
@@ -580,6 +658,9 @@ module salu_tb;
   bit  apb_aborted = 1'b0;
   bit  apb_access_begun = 1'b0;
 
+  // clk edge count at the first access edge
+  longint apb_access_edge = 0;
+
   bit transfer_reset_seen = 1'b0;
 
   always @(posedge pclk) begin
@@ -587,119 +668,204 @@ module salu_tb;
       transfer_reset_seen = 1'b1;
   end
 
-  task automatic apb_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
-                              output logic [31:0] rdata, output logic error, input bit immediate = 1'b0);
-    transfer_reset_seen = 1'b0;
-    rdata = 32'h0;
-    error = 1'b0;
-    apb_aborted = 1'b0;
-    apb_access_begun = 1'b0;
-    apb_wait_cycles = 0;
-    apb_busy = 1'b1;
-    apb_accesses++;
-    if (!immediate) begin
-      @(posedge pclk);
-      #(1.0);
-    end
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? data : rng.next32();
-    apb_setup_time = $realtime;
-    @(posedge pclk);
-    #(1.0);
-    if (apb_abort) begin
-      apb_aborted = 1'b1;
-    end else begin
-      apb_penable = 1'b1;
-      forever begin
-        @(posedge pclk);
-        if (!apb_access_begun) begin
-          apb_access_time = $realtime;
-          apb_access_begun = 1'b1;
-        end
-        #(1.0);
-        if (apb_abort) begin
-          apb_aborted = 1'b1;
-          break;
-        end
-        if (apb_pready === 1'b1)
-          break;
-        apb_wait_cycles++;
-        if (apb_wait_cycles > 4000) begin
-          fail($sformatf("APB access to %04h never ended", address));
-          break;
-        end
-      end
-    end
-    if (!apb_aborted) begin
+  typedef enum int {
+    PHASE_IDLE,
+    PHASE_START,
+    PHASE_SETUP,
+    PHASE_ACCESS,
+    PHASE_END
+  } phase_t;
+
+  // A module task with timing controls is copied by Verilator into every caller, and the bench makes several
+  // hundred APB accesses. The transfer is therefore kept in the methods of this class, which are compiled
+  // once. The caller still waits for each rising pclk edge and the 1 ns after it, and drives the ports,
+  // because the design does not see port changes made inside a class method.
+  class apb_master;
+    phase_t      phase = PHASE_IDLE;
+    bit          psel = 1'b0;
+    bit          penable = 1'b0;
+    bit          pwrite = 1'b0;
+    bit [15:0]   paddr = 16'h0;
+    bit [31:0]   pwdata = 32'h0;
+    bit          write;
+    bit [15:0]   address;
+    bit [31:0]   data;
+    logic [31:0] rdata;
+    logic        error;
+
+    function void start(bit write_in, bit [15:0] address_in, bit [31:0] data_in, bit immediate);
+      write = write_in;
+      address = address_in;
+      data = data_in;
+      transfer_reset_seen = 1'b0;
+      rdata = 32'h0;
+      error = 1'b0;
+      apb_aborted = 1'b0;
+      apb_access_begun = 1'b0;
+      apb_wait_cycles = 0;
+      apb_busy = 1'b1;
+      apb_accesses++;
+      phase = PHASE_START;
+      if (immediate)
+        drive_setup();
+    endfunction
+
+    function void drive_setup();
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = write ? data : rng.next32();
+      apb_setup_time = $realtime;
+      phase = PHASE_SETUP;
+    endfunction
+
+    function void sample();
       rdata = apb_prdata;
       error = apb_pslverr;
-      @(posedge pclk);
-      apb_end_time = $realtime;
-      #(1.0);
-      if (error === 1'b1 && rdata !== 32'h0)
-        fail($sformatf("APB access to %04h: apb_prdata %08h with apb_pslverr", address, rdata));
-      if (!transfer_reset_seen && apb_end_time - apb_access_time > 60 * pclk_period)
-        fail($sformatf("APB access to %04h took %0.1f ns from its first access edge, more than 60 pclk cycles",
+      phase = PHASE_END;
+    endfunction
+
+    function void finish();
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      apb_busy = 1'b0;
+      phase = PHASE_IDLE;
+    endfunction
+
+    // at a rising pclk edge
+    function void edge_seen();
+      if (phase == PHASE_ACCESS && !apb_access_begun) begin
+        apb_access_time = $realtime;
+        apb_access_edge = edge_count;
+        apb_access_begun = 1'b1;
+      end else if (phase == PHASE_END) begin
+        apb_end_time = $realtime;
+      end
+    endfunction
+
+    // 1 ns after a rising pclk edge
+    function void after_edge();
+      case (phase)
+        PHASE_START: drive_setup();
+        PHASE_SETUP: begin
+          if (apb_abort) begin
+            apb_aborted = 1'b1;
+            finish();
+          end else begin
+            penable = 1'b1;
+            phase = PHASE_ACCESS;
+          end
+        end
+        PHASE_ACCESS: begin
+          if (apb_abort) begin
+            apb_aborted = 1'b1;
+            finish();
+          end else if (apb_pready === 1'b1) begin
+            sample();
+          end else begin
+            apb_wait_cycles++;
+            if (apb_wait_cycles > 4000) begin
+              fail($sformatf("APB access to %04h never ended", address));
+              sample();
+            end
+          end
+        end
+        PHASE_END: begin
+          if (error === 1'b1 && rdata !== 32'h0)
+            fail($sformatf("APB access to %04h: apb_prdata %08h with apb_pslverr", address, rdata));
+          if (!transfer_reset_seen && apb_end_time - apb_access_time > 60 * pclk_period)
+            fail($sformatf("APB access to %04h took %0.1f ns from its first access edge, more than 60 pclk cycles",
+                           address, apb_end_time - apb_access_time));
+          finish();
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Hold packets off the target while the access can take effect.
+    function void take_lock(bit write_in, bit [15:0] address_in, bit use_lock);
+      target_t t;
+      t = model.decode(address_in);
+      if (use_lock && (write_in || t.space == SPACE_ARRAY)) begin
+        lock.active = 1'b1;
+        lock.space = t.space;
+        lock.unit = t.unit;
+        lock.slot = t.slot;
+        lock.word = t.word;
+        lock_release_edge = -1;
+      end
+    endfunction
+
+    // an access that needs no slot, or finds one at once with no traffic, ends within 6 pclk cycles
+    function void check_quick();
+      if ((!model.needs_slot(write, address) || traffic == TRAFFIC_IDLE) && !transfer_reset_seen &&
+          apb_end_time - apb_access_time > 6 * pclk_period)
+        fail($sformatf("APB access to %04h took %0.1f ns from its first access edge, more than 6 pclk cycles",
                        address, apb_end_time - apb_access_time));
-    end
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_busy = 1'b0;
-  endtask
+    endfunction
 
-  // Hold packets off the target while the access can take effect, then release them two cycles later.
-  task automatic apb_locked(input bit write, input bit [15:0] address, input bit [31:0] data, input bit use_lock,
-                            output logic [31:0] rdata, output logic error);
-    target_t t;
-    t = model.decode(address);
-    if (use_lock && (write || t.space == SPACE_ARRAY)) begin
-      lock.active = 1'b1;
-      lock.space = t.space;
-      lock.unit = t.unit;
-      lock.slot = t.slot;
-      lock.word = t.word;
-      lock_release_edge = -1;
-    end
-    apb_transfer(write, address, data, rdata, error);
-    if (lock.active)
-      lock_release_edge = edge_count + 2;
-  endtask
+    // Release the lock two cycles from now, apply the access to the model and compare the response.
+    function void check_access();
+      response_t want;
+      if (lock.active)
+        lock_release_edge = edge_count + 2;
+      apb_checks++;
+      if (write) begin
+        want = model.write(address, data);
+        check_quick();
+        if (error !== want.error)
+          fail($sformatf("APB write %04h = %08h: pslverr expected %b, seen %b", address, data, want.error, error));
+      end else begin
+        want = model.read(address);
+        check_quick();
+        if (error !== want.error)
+          fail($sformatf("APB read %04h: pslverr expected %b, seen %b", address, want.error, error));
+        else if (want.known && rdata !== want.data)
+          fail($sformatf("APB read %04h: prdata expected %08h, seen %08h", address, want.data, rdata));
+      end
+    endfunction
+  endclass
 
-  // an access that needs no slot, or finds one at once with no traffic, ends within 6 pclk cycles
-  function automatic void check_quick(bit write, bit [15:0] address);
-    if ((!model.needs_slot(write, address) || traffic == TRAFFIC_IDLE) && !transfer_reset_seen &&
-        apb_end_time - apb_access_time > 6 * pclk_period)
-      fail($sformatf("APB access to %04h took %0.1f ns from its first access edge, more than 6 pclk cycles",
-                     address, apb_end_time - apb_access_time));
+  apb_master apb = new();
+
+  function automatic void drive_bus();
+    apb_psel = apb.psel;
+    apb_penable = apb.penable;
+    apb_pwrite = apb.pwrite;
+    apb_paddr = apb.paddr;
+    apb_pwdata = apb.pwdata;
   endfunction
+
+  task automatic apb_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
+                              output logic [31:0] rdata, output logic error, input bit immediate = 1'b0);
+    apb.start(write, address, data, immediate);
+    drive_bus();
+    while (apb.phase != PHASE_IDLE) begin
+      @(posedge pclk);
+      apb.edge_seen();
+      #(1.0);
+      apb.after_edge();
+      drive_bus();
+    end
+    rdata = apb.rdata;
+    error = apb.error;
+  endtask
 
   task automatic apb_write(input bit [15:0] address, input bit [31:0] data, input bit use_lock = 1'b1);
     logic [31:0] rdata;
     logic        error;
-    response_t want;
-    apb_locked(1'b1, address, data, use_lock, rdata, error);
-    want = model.write(address, data);
-    apb_checks++;
-    check_quick(1'b1, address);
-    if (error !== want.error)
-      fail($sformatf("APB write %04h = %08h: pslverr expected %b, seen %b", address, data, want.error, error));
+    apb.take_lock(1'b1, address, use_lock);
+    apb_transfer(1'b1, address, data, rdata, error);
+    apb.check_access();
   endtask
 
   task automatic apb_read(input bit [15:0] address, output logic [31:0] data, input bit use_lock = 1'b1);
-    logic        error;
-    response_t want;
-    apb_locked(1'b0, address, 32'h0, use_lock, data, error);
-    want = model.read(address);
-    apb_checks++;
-    check_quick(1'b0, address);
-    if (error !== want.error)
-      fail($sformatf("APB read %04h: pslverr expected %b, seen %b", address, want.error, error));
-    else if (want.known && data !== want.data)
-      fail($sformatf("APB read %04h: prdata expected %08h, seen %08h", address, want.data, data));
+    logic error;
+    apb.take_lock(1'b0, address, use_lock);
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    apb.check_access();
   endtask
 
   task automatic apb_read_check(input bit [15:0] address);
@@ -784,21 +950,21 @@ module salu_tb;
   endtask
 
   task automatic write_action(int word, bit [63:0] value);
-    apb_write(address_action(word, 0), value[31:0]);
-    apb_write(address_action(word, 1), value[63:32]);
+    for (int half = 0; half < 2; half++)
+      apb_write(address_action(word, half), value[32 * half +: 32]);
   endtask
 
   task automatic write_array(int unit, int word, bit [63:0] value);
-    apb_write(address_array(unit, word, 0), value[31:0]);
-    apb_write(address_array(unit, word, 1), value[63:32]);
+    for (int half = 0; half < 2; half++)
+      apb_write(address_array(unit, word, half), value[32 * half +: 32]);
   endtask
 
   task automatic read_array(int unit, int word, output logic [63:0] value);
-    logic [31:0] low;
-    logic [31:0] high;
-    apb_read(address_array(unit, word, 0), low);
-    apb_read(address_array(unit, word, 1), high);
-    value = {high, low};
+    logic [31:0] data;
+    for (int half = 0; half < 2; half++) begin
+      apb_read(address_array(unit, word, half), data);
+      value[32 * half +: 32] = data;
+    end
   endtask
 
   task automatic read_array_check(int unit, int word);
@@ -806,16 +972,21 @@ module salu_tb;
     read_array(unit, word, value);
   endtask
 
+  // Write the six registers of a slot with its enable bit clear, then set the enable last.
   task automatic configure_slot(int unit, int slot, bit [31:0] select, bit [31:0] mask_a, bit [31:0] mask_b,
                                 bit [31:0] cond, bit [31:0] update_lo, bit [31:0] update_hi);
-    apb_write(address_select(unit, slot, 0), select & 32'h7FFF_FFFF);
-    apb_write(address_select(unit, slot, 1), mask_a);
-    apb_write(address_select(unit, slot, 2), mask_b);
-    apb_write(address_instruction(unit, slot, 0), cond);
-    apb_write(address_instruction(unit, slot, 1), update_lo);
-    apb_write(address_instruction(unit, slot, 2), update_hi);
-    if (select[31])
-      apb_write(address_select(unit, slot, 0), select);
+    bit [15:0] addresses [$];
+    bit [31:0] values [$];
+    addresses = {address_select(unit, slot, 0), address_select(unit, slot, 1), address_select(unit, slot, 2),
+                 address_instruction(unit, slot, 0), address_instruction(unit, slot, 1),
+                 address_instruction(unit, slot, 2)};
+    values = {select & 32'h7FFF_FFFF, mask_a, mask_b, cond, update_lo, update_hi};
+    if (select[31]) begin
+      addresses.push_back(address_select(unit, slot, 0));
+      values.push_back(select);
+    end
+    foreach (addresses[i])
+      apb_write(addresses[i], values[i]);
   endtask
 
   // slot that hashes A[8:0] alone, so the bench can pick the word
@@ -824,29 +995,6 @@ module salu_tb;
     configure_slot(unit, slot, select_word(1'b1, 4'(unit), 4'(4 + unit)), 32'h1FF, 32'h0, cond, update_lo,
                    update_hi);
   endtask
-
-  function automatic bit [31:0] random_cond();
-    return cond_word(3'(rng.below(8)), 3'(rng.below(8)), 3'(rng.below(8)), 3'(rng.below(8)), 3'(rng.below(8)),
-                     3'(rng.below(8)), 3'(rng.below(8)), 4'(rng.below(16))) | (rng.next32() & ~COND_BITS);
-  endfunction
-
-  function automatic bit [15:0] random_update_field();
-    bit [3:0] op;
-    op = rng.chance(85) ? 4'(rng.below(10)) : 4'(rng.range(10, 15));
-    return update_field(op, 2'(rng.below(4)), 4'(rng.below(16)));
-  endfunction
-
-  function automatic bit [31:0] random_update();
-    return update_word(random_update_field(), random_update_field()) | (rng.next32() & ~UPDATE_BITS);
-  endfunction
-
-  function automatic bit [31:0] random_mask();
-    bit [31:0] mask;
-    mask = 32'h0;
-    repeat (rng.range(1, 3))
-      mask[rng.below(32)] = 1'b1;
-    return mask;
-  endfunction
 
   task automatic configure_random_slot(int unit, int slot, int enable_percent);
     bit [31:0] mask_a;
@@ -857,17 +1005,17 @@ module salu_tb;
       mask_a = 32'h1FF;
       mask_b = 32'h0;
     end else if (kind < 7) begin
-      mask_a = random_mask();
-      mask_b = random_mask();
+      mask_a = stimulus.random_mask();
+      mask_b = stimulus.random_mask();
     end else if (kind < 9) begin
       mask_a = 32'h0;
-      mask_b = rng.chance(50) ? 32'h0 : random_mask();
+      mask_b = rng.chance(50) ? 32'h0 : stimulus.random_mask();
     end else begin
       mask_a = rng.next32();
       mask_b = rng.next32();
     end
     configure_slot(unit, slot, select_word(rng.chance(enable_percent), 4'(rng.below(16)), 4'(rng.below(16))) |
-                   (rng.next32() & ~SELECT_BITS), mask_a, mask_b, random_cond(), random_update(), random_update());
+                   (rng.next32() & ~SELECT_BITS), mask_a, mask_b, stimulus.random_cond(), stimulus.random_update(), stimulus.random_update());
   endtask
 
   task automatic fill_action_pool(int count);
@@ -898,7 +1046,7 @@ module salu_tb;
     for (int w = 0; w < WORDS; w++) begin
       for (int u = 0; u < UNITS; u++)
         indices[u] = 9'((w + 128 * u) % WORDS);
-      d.packet = index_packet(4'hF, 16'h0, indices, 9'd0);
+      d.packet = stimulus.index_packet(4'hF, 16'h0, indices, 9'd0);
       d.cp_here = 1'b0;
       d.probe = 1'b0;
       directed.push_back(d);
@@ -923,24 +1071,10 @@ module salu_tb;
   task automatic push_idle(int count);
     packet_t p;
     repeat (count) begin
-      p = idle_packet();
+      p = stimulus.idle_packet();
       push_packet(p);
     end
   endtask
-
-  // packet for one unit on a word through an index slot, other units idle
-  function automatic packet_t unit_packet(int unit, int slot, bit [8:0] index);
-    bit [3:0]      enable;
-    bit [15:0]     slots;
-    bit [3:0][8:0] indices;
-    enable = 4'b0;
-    enable[unit] = 1'b1;
-    slots = 16'h0;
-    slots[4 * unit +: 4] = 4'(slot);
-    indices = '0;
-    indices[unit] = index;
-    return index_packet(enable, slots, indices, pick_action_word());
-  endfunction
 
   // run settings from plusargs
   task automatic read_settings();
@@ -1024,7 +1158,7 @@ module salu_tb;
     cycles(12);
     for (int u = 0; u < UNITS; u++)
       indices[u] = 9'(rng.below(WORDS));
-    push_packet(index_packet(4'hF, 16'h0, indices, pick_action_word()), 1'b0, 1'b1);
+    push_packet(stimulus.index_packet(4'hF, 16'h0, indices, stimulus.pick_action_word()), 1'b0, 1'b1);
     drain();
     if (latency_seen != 8)
       fail($sformatf("latency %0d cycles, expected 8", latency_seen));
@@ -1054,36 +1188,6 @@ module salu_tb;
   endtask
 
   // random run
-  function automatic bit [15:0] unmapped_address();
-    bit [15:0] address;
-    int        u;
-    u = rng.below(UNITS);
-    case (rng.below(9))
-      0: address = 16'h0004 + 16'(4 * rng.below(3));
-      1: address = 16'h0020 + 16'(4 * rng.below(248));
-      2: address = address_select(u, rng.below(SLOT_COUNT), 3);
-      3: address = (SLOT_COUNT < 16) ? address_select(u, rng.range(SLOT_COUNT, 15), rng.below(4)) : 16'h0800;
-      4: address = 16'h0800 + 16'(4 * rng.below(512));
-      5: address = address_instruction(u, rng.below(SLOT_COUNT), 3);
-      6: address = (SLOT_COUNT < 16) ? address_instruction(u, rng.range(SLOT_COUNT, 15), rng.below(4)) : 16'h2400;
-      7: address = 16'h2400 + 16'(4 * rng.below(16'h700));
-      default: address = 16'h8000 + 16'(4 * rng.below(16'h2000));
-    endcase
-    return address | 16'(rng.below(4));
-  endfunction
-
-  function automatic int some_slot();
-    if (SLOT_COUNT < 16 && rng.chance(8))
-      return rng.range(SLOT_COUNT, 15);
-    return rng.below(SLOT_COUNT);
-  endfunction
-
-  function automatic int some_word(int unit);
-    if (rng.chance(60))
-      return int'(recent[unit][rng.below(4)]);
-    return rng.below(WORDS);
-  endfunction
-
   function automatic bit in_action_pool(bit [8:0] word);
     foreach (action_pool[i]) begin
       if (action_pool[i] == word)
@@ -1145,7 +1249,7 @@ module salu_tb;
     logic [31:0] rdata;
     bit [31:0] mask;
     u = rng.below(UNITS);
-    s = some_slot();
+    s = stimulus.some_slot();
     half = rng.below(2);
     choice = rng.below(100);
     if (choice < 8) begin
@@ -1158,8 +1262,8 @@ module salu_tb;
         case (rng.below(4))
           0: apb_write(address_select(u, s, 0), select_word(rng.chance(80), 4'(rng.below(16)), 4'(rng.below(16))) |
                        (rng.next32() & ~SELECT_BITS));
-          1: apb_write(address_select(u, s, 1), rng.chance(40) ? 32'h1FF : random_mask());
-          2: apb_write(address_select(u, s, 2), rng.chance(40) ? 32'h0 : random_mask());
+          1: apb_write(address_select(u, s, 1), rng.chance(40) ? 32'h1FF : stimulus.random_mask());
+          2: apb_write(address_select(u, s, 2), rng.chance(40) ? 32'h0 : stimulus.random_mask());
           default: apb_write(address_select(u, s, 3), rng.next32());
         endcase
       end else begin
@@ -1168,9 +1272,9 @@ module salu_tb;
     end else if (choice < 36) begin
       if (rng.chance(50)) begin
         case (rng.below(4))
-          0: apb_write(address_instruction(u, s, 0), random_cond());
-          1: apb_write(address_instruction(u, s, 1), random_update());
-          2: apb_write(address_instruction(u, s, 2), random_update());
+          0: apb_write(address_instruction(u, s, 0), stimulus.random_cond());
+          1: apb_write(address_instruction(u, s, 1), stimulus.random_update());
+          2: apb_write(address_instruction(u, s, 2), stimulus.random_update());
           default: apb_write(address_instruction(u, s, 3), rng.next32());
         endcase
       end else begin
@@ -1189,7 +1293,7 @@ module salu_tb;
         apb_read(address_action(w, half), rdata);
       end
     end else if (choice < 88) begin
-      w = some_word(u);
+      w = stimulus.some_word(u);
       if (rng.chance(50))
         apb_write(address_array(u, w, half), rng.chance(20) ? value_pool[rng.below(8)] : rng.next32());
       else if (rng.chance(40))
@@ -1203,9 +1307,9 @@ module salu_tb;
         apb_read(16'h0000, rdata);
     end else begin
       if (rng.chance(50))
-        apb_write(unmapped_address(), rng.next32());
+        apb_write(stimulus.unmapped_address(), rng.next32());
       else
-        apb_read(unmapped_address(), rdata);
+        apb_read(stimulus.unmapped_address(), rdata);
     end
     if (rng.chance(3))
       set_pclk_phase(random_phase_fraction());
@@ -1252,7 +1356,7 @@ module salu_tb;
     note("reading back");
     apb_read(16'h0000, rdata);
     for (int i = 0; i < 16; i++)
-      read_array_check(rng.below(UNITS), some_word(rng.below(UNITS)));
+      read_array_check(rng.below(UNITS), stimulus.some_word(rng.below(UNITS)));
   endtask
 
   // hazards run
@@ -1276,7 +1380,7 @@ module salu_tb;
     bit [15:0] slots;
     for (int u = 0; u < UNITS; u++)
       slots[4 * u +: 4] = 4'(slot);
-    push_packet(index_packet(enable, slots, indices, pick_action_word()));
+    push_packet(stimulus.index_packet(enable, slots, indices, stimulus.pick_action_word()));
   endtask
 
   // Place one access in a known slot. Keep the unit busy until the request is surely pending, then leave
@@ -1308,14 +1412,14 @@ module salu_tb;
       end
     join_none
     cycles(40);
-    push_packet(unit_packet(unit, slot, target));
+    push_packet(stimulus.unit_packet(unit, slot, target));
     repeat (gap_before - 1)
-      push_packet(unit_packet(unit, 1, filler));
-    p = idle_packet();
+      push_packet(stimulus.unit_packet(unit, 1, filler));
+    p = stimulus.idle_packet();
     push_packet(p, 1'b1);
     repeat (gap_after - 1)
-      push_packet(unit_packet(unit, 1, filler));
-    push_packet(unit_packet(unit, slot, target));
+      push_packet(stimulus.unit_packet(unit, 1, filler));
+    push_packet(stimulus.unit_packet(unit, slot, target));
     traffic = TRAFFIC_IDLE;
     while (!done)
       @(negedge clk);
@@ -1360,7 +1464,7 @@ module salu_tb;
                                        update_field(OP_XOR, OPERAND_IMM_HI, 4'hF)),
                            update_word(update_field(OP_UMAX, OPERAND_B, 4'b1100),
                                        update_field(OP_SUB, OPERAND_IMM_LO, 4'b0011)));
-      configure_index_slot(u, 3, random_cond(), random_update(), random_update());
+      configure_index_slot(u, 3, stimulus.random_cond(), stimulus.random_update(), stimulus.random_update());
     end
 
     note("R1: two adds on word 5 back to back");
@@ -1480,7 +1584,7 @@ module salu_tb;
       u = rng.below(UNITS);
       target = 9'(rng.below(WORDS));
       slot_access(u, 1'b1, address_instruction(u, 3, rng.below(3)),
-                  (k % 2 == 0) ? random_cond() : random_update(), 3, target, rng.range(1, 2), rng.range(1, 3), 1'b0);
+                  (k % 2 == 0) ? stimulus.random_cond() : stimulus.random_update(), 3, target, rng.range(1, 2), rng.range(1, 3), 1'b0);
       read_array_check(u, int'(target));
     end
   endtask
@@ -1557,7 +1661,7 @@ module salu_tb;
         end
       join_none
       cycles(offset);
-      push_packet(unit_packet(1, 2, 9'(word)));
+      push_packet(stimulus.unit_packet(1, 2, 9'(word)));
       while (!done)
         @(negedge clk);
       drain();
@@ -1575,8 +1679,8 @@ module salu_tb;
     bit [31:0] select;
     note("R3: disable, rewrite and enable slot 1 of unit 2 under traffic");
     apb_write(address_select(2, 0, 0), 32'h0);
-    configure_index_slot(2, 1, random_cond(), random_update(), random_update());
-    configure_index_slot(2, 2, random_cond(), random_update(), random_update());
+    configure_index_slot(2, 1, stimulus.random_cond(), stimulus.random_update(), stimulus.random_update());
+    configure_index_slot(2, 2, stimulus.random_cond(), stimulus.random_update(), stimulus.random_update());
     random_slot_limit = 3;
     traffic = TRAFFIC_RANDOM;
     cycles(100);
@@ -1584,11 +1688,11 @@ module salu_tb;
     apb_write(address_select(2, 1, 0), select & ~32'h8000_0000);
     cycles(60);
     apb_write(address_select(2, 1, 0), select_word(1'b0, 4'd9, 4'd10), 1'b0);
-    apb_write(address_select(2, 1, 1), random_mask(), 1'b0);
-    apb_write(address_select(2, 1, 2), random_mask(), 1'b0);
-    apb_write(address_instruction(2, 1, 0), random_cond(), 1'b0);
-    apb_write(address_instruction(2, 1, 1), random_update(), 1'b0);
-    apb_write(address_instruction(2, 1, 2), random_update(), 1'b0);
+    apb_write(address_select(2, 1, 1), stimulus.random_mask(), 1'b0);
+    apb_write(address_select(2, 1, 2), stimulus.random_mask(), 1'b0);
+    apb_write(address_instruction(2, 1, 0), stimulus.random_cond(), 1'b0);
+    apb_write(address_instruction(2, 1, 1), stimulus.random_update(), 1'b0);
+    apb_write(address_instruction(2, 1, 2), stimulus.random_update(), 1'b0);
     cycles(60);
     apb_write(address_select(2, 1, 0), select_word(1'b1, 4'd9, 4'd10));
     cycles(200);
@@ -1634,6 +1738,47 @@ module salu_tb;
     apb_read(address_action(3, 0), rdata);
     apb_read(address_action(3, 1), rdata);
     read_array(0, 12, value);
+    timeout_boundary(255);
+    timeout_boundary(256);
+  endtask
+
+  // R2: the 256-cycle bound, with unit 0 kept busy and exactly one slot left free for it. The core side accepts
+  // the request on the third clk edge after the first access edge (two synchronizer flops, then the edge
+  // register), and the packets loaded on that edge and the 255 after it are the 256 slots of the bound. A free
+  // slot at the last of them must serve the write, and one just after it must leave the time-out.
+  task automatic timeout_boundary(int offset);
+    int          word;
+    bit [31:0]   value;
+    logic [31:0] rdata;
+    logic        error;
+    word = 201;
+    value = ~model.array[0][word][31:0];
+    note($sformatf("R2: one free slot %0d cycles after acceptance", offset));
+    busy_units = 4'b0001;
+    busy_slot[0] = 1;
+    busy_index[0] = 9'd12;
+    traffic = TRAFFIC_BUSY;
+    cycles(4);
+    apb_access_begun = 1'b0;
+    fork
+      apb_transfer(1'b1, address_array(0, word, 0), value, rdata, error);
+      begin
+        while (!apb_access_begun)
+          @(negedge clk);
+        busy_gap_edge = apb_access_edge + 3 + offset;
+      end
+    join
+    traffic = TRAFFIC_IDLE;
+    busy_gap_edge = -1;
+    apb_checks++;
+    if (offset <= 255 && error !== 1'b0)
+      fail($sformatf("R2: free slot %0d cycles after acceptance, pslverr %b, expected OKAY", offset, error));
+    if (offset > 255 && error !== 1'b1)
+      fail($sformatf("R2: free slot %0d cycles after acceptance, pslverr %b, expected a time-out", offset, error));
+    if (error === 1'b0)
+      void'(model.write(address_array(0, word, 0), value));
+    drain();
+    expect_low(0, word, model.array[0][word][31:0], "R2 free slot at the bound");
   endtask
 
   task automatic unmapped_addresses();
@@ -1649,7 +1794,7 @@ module salu_tb;
       fixed.push_back(address_instruction(2, 15, 2));
     end
     repeat (24)
-      fixed.push_back(unmapped_address());
+      fixed.push_back(stimulus.unmapped_address());
     foreach (fixed[i]) begin
       apb_write(fixed[i], rng.next32());
       apb_read(fixed[i], rdata);
@@ -2122,6 +2267,138 @@ module salu_tb;
       read_array(u, 5, value);
   endtask
 
+  // configuration run
+  // Send packets through every slot of every unit three times: with both masks full, with the selects
+  // complemented, and with both masks clear. A stuck select or mask bit moves a packet to another word, which
+  // shows in the old half that the slot returns.
+  task automatic slot_lookup();
+    bit [3:0]  select_a [UNITS];
+    bit [3:0]  select_b [UNITS];
+    bit [3:0]  sel_a;
+    bit [3:0]  sel_b;
+    bit [31:0] mask;
+    packet_t   p;
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      note($sformatf("packets through slot %0d of every unit", s));
+      for (int u = 0; u < UNITS; u++) begin
+        select_a[u] = 4'(rng.below(16));
+        select_b[u] = 4'(rng.below(16));
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        mask = (pass == 2) ? 32'h0 : 32'hFFFF_FFFF;
+        for (int u = 0; u < UNITS; u++) begin
+          sel_a = (pass == 1) ? ~select_a[u] : select_a[u];
+          sel_b = (pass == 1) ? ~select_b[u] : select_b[u];
+          configure_slot(u, s, select_word(1'b1, sel_a, sel_b), mask, mask,
+                         cond_word(SRC_A, SRC_B, CMP_EQ, SRC_OLD_LO, SRC_OLD_HI, CMP_ULT,
+                                   (pass == 1) ? RESULT_OLD_HI : RESULT_OLD_LO, 4'b1001), 32'h0, 32'h0);
+        end
+        repeat (16) begin
+          p.valid = 1'b1;
+          p.data = stimulus.random_header();
+          p.addr = stimulus.pick_action_word();
+          p.enable = 4'hF;
+          p.slots = {4{4'(s)}};
+          push_packet(p);
+        end
+        drain();
+      end
+    end
+  endtask
+
+  function automatic void add_configuration(ref bit [15:0] addresses [$]);
+    for (int u = 0; u < UNITS; u++) begin
+      addresses.push_back(address_seed(u));
+      for (int s = 0; s < SLOT_COUNT; s++) begin
+        for (int r = 0; r < 3; r++) begin
+          addresses.push_back(address_select(u, s, r));
+          addresses.push_back(address_instruction(u, s, r));
+        end
+      end
+    end
+  endfunction
+
+  // Write every register with a value and then with its complement, and read each back after both writes.
+  task automatic register_walk(bit [15:0] addresses [$]);
+    bit [31:0]   value;
+    logic [31:0] rdata;
+    note($sformatf("writing and reading back %0d seed, select, mask and instruction registers", addresses.size()));
+    foreach (addresses[i]) begin
+      value = rng.next32();
+      apb_write(addresses[i], value);
+      apb_read(addresses[i], rdata);
+      apb_write(addresses[i], ~value);
+      apb_read(addresses[i], rdata);
+    end
+  endtask
+
+  // Every register holds a written value. After a core reset each must read 0, and so must SNAPSHOT and the
+  // staging register, which a write of ACTION.HI alone shows.
+  task automatic reset_clears_configuration(bit [15:0] addresses [$]);
+    logic [31:0] rdata;
+    note("core reset with every register written");
+    read_array_check(1, 77);
+    apb_write(address_action(5, 0), rng.next32() | 32'h1);
+    @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    #(core_reset_minimum * clk_period);
+    rst_n = 1'b1;
+    wait_core_ready();
+    repeat (8)
+      @(posedge pclk);
+    note("reading every register back after the reset");
+    apb_read(16'h0000, rdata);
+    foreach (addresses[i])
+      apb_read(addresses[i], rdata);
+    apb_write(address_action(6, 1), rng.next32());
+    apb_read(address_action(6, 0), rdata);
+    apb_read(address_action(6, 1), rdata);
+  endtask
+
+  // In test_mode rst_n reaches the core without its synchronizer. The clock gates are forced on too, so the
+  // slot tables load on every edge: test_mode is left while rst_n is still low, and the reset clears them.
+  task automatic test_mode_reset();
+    logic [31:0] rdata;
+    logic        error;
+    note("test_mode: rst_n high, the core runs");
+    @(negedge clk);
+    test_mode = 1'b1;
+    apb_read(16'h0000, rdata);
+    note("test_mode: rst_n low, an access ends with pslverr at once");
+    wait_clear_of_edges();
+    rst_n = 1'b0;
+    #(30.0);
+    apb_transfer(1'b0, 16'h0000, 32'h0, rdata, error);
+    apb_checks++;
+    if (error !== 1'b1 || apb_wait_cycles != 0)
+      fail($sformatf("test_mode with rst_n low: pslverr %b after %0d wait cycles, expected pslverr at once", error,
+                     apb_wait_cycles));
+    @(negedge clk);
+    test_mode = 1'b0;
+    #(core_reset_minimum * clk_period);
+    wait_clear_of_edges();
+    rst_n = 1'b1;
+    wait_core_ready();
+    repeat (8)
+      @(posedge pclk);
+    apb_read(16'h0000, rdata);
+    apb_read(address_select(2, 3, 1), rdata);
+  endtask
+
+  task automatic test_configuration();
+    bit [15:0] addresses [$];
+    note("both resets");
+    reset_both(24, 4);
+    fill_memory();
+    fill_action_pool(8);
+    slot_lookup();
+    add_configuration(addresses);
+    register_walk(addresses);
+    reset_clears_configuration(addresses);
+    test_mode_reset();
+  endtask
+
   // four-state start run
   task automatic test_xprop();
     packet_t   p;
@@ -2135,7 +2412,7 @@ module salu_tb;
     x_checking = 1'b1;
     note("packets on every slot with the configuration cleared");
     for (int i = 0; i < 64; i++) begin
-      p = random_packet();
+      p = stimulus.random_packet();
       p.valid = 1'b1;
       for (int u = 0; u < UNITS; u++)
         p.slots[4 * u +: 4] = 4'((i + 5 * u) % 16);
@@ -2152,8 +2429,8 @@ module salu_tb;
         apb_read(address_action(9, 1), rdata);
         apb_read(16'h0000, rdata);
         apb_write(address_seed(2), rng.next32());
-        apb_write(address_instruction(1, 2, 0), random_cond());
-        apb_read(unmapped_address(), rdata);
+        apb_write(address_instruction(1, 2, 0), stimulus.random_cond());
+        apb_read(stimulus.unmapped_address(), rdata);
         done = 1'b1;
       end
     join_none
@@ -2177,18 +2454,23 @@ module salu_tb;
     note($sformatf("seed %0d, clk %0.3f ns, pclk %0.3f ns at phase %0.3f ns", seed_value, clk_period,
                    pclk_period, pclk_phase));
     cycles_running = 1'b1;
+
+    // Run each test in a fork of its own, which Verilator compiles as a separate function. One function that
+    // held every test took minutes to compile.
     if (test_name == "workload")
-      test_workload();
+      fork test_workload(); join
     else if (test_name == "random")
-      test_random();
+      fork test_random(); join
     else if (test_name == "hazards")
-      test_hazards();
+      fork test_hazards(); join
     else if (test_name == "control")
-      test_control();
+      fork test_control(); join
     else if (test_name == "resets")
-      test_resets();
+      fork test_resets(); join
+    else if (test_name == "configuration")
+      fork test_configuration(); join
     else if (test_name == "xprop")
-      test_xprop();
+      fork test_xprop(); join
     else
       fail($sformatf("unknown test %s", test_name));
     finish_bench();
