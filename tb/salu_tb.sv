@@ -1203,6 +1203,7 @@ module salu_tb;
     logic        error;
     bit          found;
     bit          snapshot_set;
+    bit          snapshot_known;
     bit [31:0]   snapshot;
     if (model.array_known[unit][word] != 2'b11) begin
       apb_read(address_array(unit, word, half), data);
@@ -1222,12 +1223,12 @@ module salu_tb;
     found = 1'b0;
     snapshot_set = 1'b0;
     snapshot = 32'h0;
-    model.snapshot_known = 1'b1;
+    snapshot_known = 1'b1;
     foreach (watch_values[i]) begin
       if (data === watch_values[i][32 * half +: 32]) begin
         found = 1'b1;
         if (snapshot_set && snapshot != watch_values[i][63:32])
-          model.snapshot_known = 1'b0;
+          snapshot_known = 1'b0;
         snapshot = watch_values[i][63:32];
         snapshot_set = 1'b1;
       end
@@ -1235,8 +1236,11 @@ module salu_tb;
     if (error !== 1'b0 || !found)
       fail($sformatf("read of unit %0d word %0d half %0d under traffic gave %08h (pslverr %b), not a value the word held",
                      unit, word, half, data, error));
-    if (half == 0)
+    // Only a low-half read changes SNAPSHOT
+    if (half == 0) begin
       model.snapshot = snapshot;
+      model.snapshot_known = snapshot_known;
+    end
   endtask
 
   task automatic random_access();
