@@ -15,7 +15,7 @@ include tools/salu_top.mk
 .PHONY: help
 help:
 	@echo "make test        what CI runs: function checks, the partition through placement, early sign-off"
-	@echo "make function    sign-off lock, design, bench and mutants at both levels"
+	@echo "make function    sign-off lock, design, bench, coverage and mutants at both levels"
 	@echo "make unit-ci     partition: synthesis, floorplan, placement, checks, equivalence"
 	@echo "make unit-final  partition: clock tree, routing, ECO, GDS (unit-views, unit-signoff after it)"
 	@echo "make early       early sign-off of both levels' constraints"
@@ -23,7 +23,7 @@ help:
 	@echo "make xprop       four-state start simulation"
 
 # Function checks of both levels
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-unit function-top
 function: function-unit function-top
