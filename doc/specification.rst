@@ -661,24 +661,55 @@ planned and may be set from 4 to 12 after the first synthesis, to the value
 whose cell counts come nearest the estimates of 21,000 cells per partition
 and 14,000 in the top's own logic.
 
-.. list-table:: Measured sizes (filled in from the first synthesis)
+.. list-table:: Measured sizes (first synthesis at the slow corner, runs 101 and 103)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Measured
    * - ``salu_unit`` cells
-     - filled in from the first synthesis
+     - 5,224 (1,210 flops), 5,570 at ``SLOT_COUNT`` = 12
    * - ``salu`` own cells
-     - filled in from the first synthesis
+     - 12,277 standard cells and 101 clock gates (4,234 flops)
    * - ``salu_unit`` standard-cell area after scan
-     - filled in from the first synthesis
+     - 892.8 um2, with 1,123.6 um2 of macros
    * - ``SLOT_COUNT`` chosen
-     - filled in from the first synthesis
+     - 8
    * - ``salu_unit`` outline from the formula
-     - filled in from the first synthesis
+     - core 3,600 um2, die 74.25 x 52.11 um
    * - ``salu`` outline
-     - filled in from the first synthesis
+     - die 232.2 x 116.1 um
+
+The partition came out at a quarter of the estimate, and no accepted
+``SLOT_COUNT`` changes that, because each slot adds only about 90 cells to a
+unit. The top's own logic is near its estimate at 8 slots and would exceed it
+by about a quarter at 12. ``SLOT_COUNT`` therefore stays at 8, and the
+outlines follow the measured sizes rather than the plan's first estimate.
+The whole stage holds about 33,000 synthesized cells against the plan's
+98,000.
+
+RTL freeze
+----------
+
+The RTL is frozen, with these outlines. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die
+     - Core
+     - Starting utilization
+   * - ``salu_unit``
+     - 74.25 x 52.11 um (3,869 um2)
+     - 72.09 x 49.95 um (3,601 um2)
+     - 56.0% (892.8 um2 of cells after scan and 1,123.6 um2 of macros)
+   * - ``salu``
+     - 232.2 x 116.1 um (26,958 um2)
+     - 230.04 x 113.94 um (26,211 um2)
+     - four partitions, two action RAMs and the top's own cells
 
 Top outline
 -----------
@@ -686,9 +717,15 @@ Top outline
 The top's width is the west band (about 52 um), two partition widths, one
 channel and the east band. Its height is two partition heights, one channel
 and the core margin. With the plan's partition estimate
-this gives about 284 x 142 um, of which the east band takes about 16 um and
+this gave about 284 x 142 um, of which the east band takes about 16 um and
 the margin about 4 um of the height. The west band holds the action RAM
 pair, 2 x 16.72 um wide and 42 um tall, with its shared pin channel.
+
+With the measured partition of 74.25 x 52.11 um, two partition heights, a
+9.67 um row channel and the 1.08 um core margins give 116.1 um, and the 2:1
+outline is 232.2 um wide. The partitions are placed at x = 61.15 um (west
+column) and 143.38 um (east column), with a 7.97 um column channel, which
+leaves a west band of 60.07 um and an east band of 13.49 um.
 
 Port budgets
 ------------
