@@ -1,0 +1,18 @@
+name,figure,value
+salu_unit,bench_cycles,11511
+salu_unit,bench_latency_cycles,8
+salu_unit,bench_updates_per_kcycle,4000
+salu_unit,bench_workload_end_ns,10209
+salu_unit,bench_workload_start_ns,7209
+salu_unit,cell_area_um2,1094.32
+salu_unit,core_area_um2,3600.9
+salu_unit,die_area_um2,3869.17
+salu_unit,excepted_endpoints,0
+salu_unit,exceptions,1
+salu_unit,hold_slack_ns,0.011527
+salu_unit,period_ns,1
+salu_unit,power_mw,30.2907
+salu_unit,setup_slack_ns,0.029048
+salu_unit,synth_cells,5371
+salu_unit,timed_endpoints,7284
+salu_unit,wire_length_um,64145.9
