@@ -77,3 +77,6 @@ salu-ir-estimate:
 salu-early-signoff:
 	cd $(SALU_ROOT) && $(SALU_PIN) signoff run signoff/salu.toml --early $(salu_results)/3_place.def \
 	  --out $(SALU_BUILD)/signoff_early
+
+# Back end from the scan swap to sign-off
+include $(SALU_ROOT)/tools/top_backend.mk
