@@ -10,3 +10,15 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 005-top-new-partition-outline,2026-12-23,place,0.000,0.000,-0.004,1217,,2396,14573
 006-top-west-band-and-channel,2026-12-23,place,0.000,0.000,-0.004,5,,2403,14293
 007-top-channel-crossing,2026-12-23,place,0.000,0.000,-0.006,12,,2377,14063
+008-top-scan,2026-12-23,place,-0.021,-0.021,-0.007,26,,2639,14505
+009-top-clock-tree,2026-12-23,cts,0.000,0.000,0.010,,,2780,15803
+010-top-route,2026-12-23,route,0.000,0.000,0.006,9,0,2872,17354
+011-top-constraints-after-tree,2026-12-23,route,0.000,0.000,0.006,9,0,2872,17354
+105-unit-clock-tree,2026-12-24,cts,0.015,0.000,0.010,,,,
+106-unit-route,2026-12-24,route,0.028,0.000,0.011,9,0,1086.6,7340
+107-unit-first-signoff,2026-12-24,signoff,0.029,0.000,0.003,6,0,1087.8,7306
+108-unit-signoff-taps,2026-12-24,signoff,0.029,0.000,0.012,9,0,1094.3,7472
+012-top-partition-views,2026-12-24,route,0.000,0.000,0.008,1171,0,3417,22249
+109-unit-signoff-pass,2026-12-24,signoff,0.029,0.000,0.012,9,0,1094.3,7472
+013-top-first-signoff,2026-12-24,signoff,0.067,0.000,0.009,,367,3417,22249
+014-top-grid-stacks,2026-12-24,signoff,0.077,0.000,0.009,1798,0,3433,22417

@@ -32,6 +32,14 @@ export ADDITIONAL_LIBS = $(memory_libs) $(UNIT_SLOW_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(memory_libs) $(UNIT_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(memory_libs) $(UNIT_FAST_LIB)
 
+# Barred cells
+# The platform assigns this list after the design's settings, so it is overridden here. The thin cells
+# stay barred, the HB delay cells are freed for hold repair, and DFFHQx4 has no scan twin. Scan flops
+# may be resized, but only the scan step puts them in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* O2A1O1*xp*_ASAP7* AO*xp*_ASAP7* \
+  OA*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
+  XNOR2xp*_ASAP7* XOR2xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*
+
 # Floorplan
 # A 2:1 outline with a 1.08 um core margin, on whole sites and rows. Its height is two partitions and a
 # channel, and its width adds the west band, the column channel and the east band to two partitions.
@@ -44,6 +52,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(salu_flow)/tapcell.tcl
 export PDN_TCL = $(salu_flow)/pdn.tcl
 
+# Scan
+# The top's own flops form chains 8 to 12 on clk and chain 13 on pclk, as the constraints assume. The
+# partitions' chains 0 to 7 pass through to their ports.
+export POST_FLOORPLAN_TCL = $(salu_flow)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(salu_flow)/scan_stitch.tcl
+export TOP_SCAN_CORE_CHAINS = 8 9 10 11 12
+export TOP_SCAN_APB_CHAINS = 13
+export TOP_SCAN_LENGTH = 800
+
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(salu_flow)/pins.tcl
 export IO_PLACER_H = M4
@@ -54,7 +71,37 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree
+# The trunk's root is placed where the channels cross, and the tree is built below it from LVT buffers,
+# with a bound on the skew and a slew at the register pins well under the 60 ps that the typical corner
+# allows, and no skew on purpose. A delay cell between the root and the tree holds the top's registers
+# back for the partitions' own trees. The partitions and the action RAMs are hung on the root after the
+# tree, with the partition's own clock delay taken from its slow view, or from its plan until that exists.
+export PRE_CTS_TCL = $(salu_flow)/cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 -may_skew 0 -useful_skew 0 -max_slew 45 -apply_ndr none
+export TOP_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export UNIT_CLOCK_INSERTION = 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(salu_flow)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+export TOP_SHIFT_SDC = $(salu_root)/constraints/salu.shift.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
-# M8 and M9 carry only the supply mesh.
+# M8 and M9 carry only the supply mesh. Global routing reads the constraints again and runs its own
+# timing repair.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(salu_flow)/constraints.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(salu_flow)/global_route_repair.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(salu_flow)/final_rc.tcl
+
+# GDS
+# The memories and the partitions have no layout in the top's stream. The partitions' own GDS is merged
+# into the assembled stream afterwards.
+export GDS_ALLOW_EMPTY = (fake.*|salu_unit)

@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell rails and straps
 # M6 and M7 carry no straps, because they are the top's signal layers over the partitions.
-# M5 joins M8 through stacked vias at 78 nm cut pitch, which V6 and V7 spacing need.
+# M5 joins M8 through stacked vias at 78 nm cut pitch, which V6 and V7 spacing need. A stack has at
+# most six rows of cuts, because its M6 pad across a whole M8 strap breaks the 640 nm width limit of M6.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -21,13 +22,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 # so they cover under half of M8, which still keeps the estimated drop near 1.4% of the supply.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
 # Each partition has its supply straps on M5, joined from the top's M8 straps by stacked vias.
 define_pdn_grid -name units -macro -cells salu_unit -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid units -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid units -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # Action RAMs
 # The RAM supply stripes lie on M4 under the top's M5 straps.
