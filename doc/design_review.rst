@@ -101,7 +101,7 @@ stands, or says that the run has not been made yet.
      - Every port has 30% of the 10 ns period in ``shift``, and the crossing
        exceptions stand in the shift constraints with their reasons.
      - sign-off timing and crossings in ``shift`` at both levels
-     - not run yet
+     - passed: shift timing and crossings in the partition's whole run (109) and the top's run 013
    * - R9
      - A packet with no older hit ran from the register-array read clock
        through the bank mux, the forward select, a 32-bit compare and the
@@ -125,7 +125,7 @@ stands, or says that the run has not been made yet.
        where FF hold still fails.
      - clock report at SS over every register and memory clock pin, FF hold
        to every memory input in flat timing
-     - not run yet
+     - passed: partition taps 40.8 to 43.5 ps ahead at SS (108), top RAM taps about 42 ps; flat FF hold at memory inputs +7.8 ps (014)
    * - R11
      - A top edge-3 register beside a near-column unit drove ``pkt_index``
        with 50 ps of data delay against 60 ps required at FF, and far-column
@@ -134,7 +134,7 @@ stands, or says that the run has not been made yet.
      - Partition minimum input and output delays of -50 ps, so each copy
        pads its own port paths.
      - flat FF hold on every boundary path
-     - not run yet
+     - passed: flat FF hold on boundary paths +72.3 ps (014)
    * - S1
      - The core reset's synchronizer output fell asynchronously while all
        logic behind it sampled it as data. An APB array write at edge 6 with
