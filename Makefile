@@ -21,6 +21,7 @@ help:
 	@echo "make early       early sign-off of both levels' constraints"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make xprop       four-state start simulation"
+	@echo "make signoff     every level to GDS, the sign-off command and the own checks (outside CI)"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -57,3 +58,16 @@ xprop:
 # What CI runs
 .PHONY: test
 test: function unit-ci early
+
+# Every level from the RTL to GDS, then the sign-off command and the project's own checks
+# The partition comes first: the top is built on its views and its sign-off reads the partition's run.
+.PHONY: signoff
+signoff:
+	$(MAKE) unit-signoff
+	$(MAKE) unit-clock-report
+	$(MAKE) unit-scan-shift
+	$(MAKE) xprop
+	$(MAKE) salu-backend
+	$(MAKE) salu-flat-timing
+	$(MAKE) salu-clock-report
+	$(MAKE) salu-signoff
