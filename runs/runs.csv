@@ -22,3 +22,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 109-unit-signoff-pass,2026-12-24,signoff,0.029,0.000,0.012,9,0,1094.3,7472
 013-top-first-signoff,2026-12-24,signoff,0.067,0.000,0.009,,367,3417,22249
 014-top-grid-stacks,2026-12-24,signoff,0.077,0.000,0.009,1798,0,3433,22417
+015-top-second-signoff,2026-12-24,signoff,0.077,0.000,0.009,1798,0,3433,22417

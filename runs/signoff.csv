@@ -1,4 +1,22 @@
 name,figure,value
+salu,bench_cycles,11511
+salu,bench_latency_cycles,8
+salu,bench_updates_per_kcycle,4000
+salu,bench_workload_end_ns,10209
+salu,bench_workload_start_ns,7209
+salu,cell_area_um2,3432.66
+salu,core_area_um2,26210.8
+salu,die_area_um2,26958.4
+salu,excepted_endpoints,344
+salu,exceptions,28
+salu,hold_slack_ns,0.008794
+salu,max_delays_ns,1
+salu,period_ns,1
+salu,power_mw,139.026
+salu,setup_slack_ns,0.076526
+salu,synth_cells,12495
+salu,timed_endpoints,19566
+salu,wire_length_um,288487
 salu_unit,bench_cycles,11511
 salu_unit,bench_latency_cycles,8
 salu_unit,bench_updates_per_kcycle,4000
