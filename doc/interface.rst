@@ -82,15 +82,15 @@ has 30% of the 10 ns period on each side.
      - 0 in ``func``, 1 in ``shift``.
    * - ``scan_in``
      - in
-     - 14
+     - 15
      - south
      - chain's clock
      - 30% of the period
-     - Bit 2u + c is chain c of unit u. Bits 8 to 12 are the top's ``clk``
-       chains and bit 13 its ``pclk`` chain.
+     - Bit 2u + c is chain c of unit u. Bits 8 to 13 are the top's ``clk``
+       chains and bit 14 its ``pclk`` chain.
    * - ``scan_out``
      - out
-     - 14
+     - 15
      - south
      - chain's clock
      - 30% of the period

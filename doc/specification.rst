@@ -476,9 +476,10 @@ Every flop except those of the reset synchronizers is a scan flop. The
 chains stay within their clock domain and within their level, and no chain
 holds more than 800 flops. Each partition has two chains, which pass to top
 ports unchanged (bit 2u + c of ``scan_in`` and ``scan_out`` is chain c of
-unit u). The top's own six chains are bits 8 to 13. The chain counts are
-constants in ``salu_pkg`` and are checked against the flop counts at the
-first synthesis.
+unit u). The top's own seven chains are bits 8 to 14: six on ``clk`` and
+bit 14 on ``pclk``. The chain counts are constants in ``salu_pkg``. The
+seventh top chain was added after RTL freeze, because the top's 4,139
+``clk`` flops filled five chains to 827 and 828 flops each.
 
 Clock gates, memories and synchronizers are instantiated only through the
 wrappers ``salu_clock_gate``, ``salu_regfile``, ``salu_ram`` and

@@ -6,7 +6,7 @@ package salu_pkg;
   localparam int SLOT_COUNT = 8;
   localparam int SLOT_BITS = (SLOT_COUNT > 1) ? $clog2(SLOT_COUNT) : 1;
   localparam int UNIT_SCAN_CHAINS = 2;
-  localparam int TOP_SCAN_CHAINS = 6;
+  localparam int TOP_SCAN_CHAINS = 7;
   localparam int SCAN_CHAINS = UNIT_COUNT * UNIT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Instruction store words
