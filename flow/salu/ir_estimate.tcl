@@ -1,64 +1,102 @@
 # Static IR estimate of the top grid
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
-
-# Give M8 and M9 the resistance of the extraction rules, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-
-# Powers that no view gives
-# Each partition counts 1.3 W/mm2 over its area and 1.2 mW for each of its four register-array macros.
-# Each action RAM counts 1.8 mW.
+read_db $::env(IR_DB)
 set block [ord::get_db_block]
-set scale [expr {double([$block getDbUnitsPerMicron])}]
-set corner slow
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Give each layer its sheet resistance
+# The extraction figures per um of minimum width give ohms per square. M8 and M9 have none in the kit,
+# so they take M7's, as sign-off does. Cuts are in ohms each.
+foreach {layer per_um} {M1 70.4175 M2 46.2311 M3 36.3251 M4 20.3083 M5 19.3005 M6 11.8619 M7 12.5311} {
+    set routing [$tech findLayer $layer]
+    $routing setResistance [expr {$per_um * [$routing getWidth] / double($dbu)}]
+}
+foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $cut] setResistance $ohms
+}
+
+# Read each instance's power from the sign-off run
+# The run lists Liberty power alone, so each macro gets the power that the specification assumes for it,
+# and each partition the total of its own run. A partition's load is spread over all its supply pins here,
+# rather than sunk at the middle of each.
+set by_name [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  switch [$master getName] {
-    salu_unit {
-      set area [expr {[$master getWidth] * [$master getHeight] / $scale / $scale}]
-      set power [expr {1.3 * $area * 1e-6 + 4 * 1.2e-3}]
-      set_pdnsim_inst_power -inst [$inst getName] -power $power -corner $corner
-    }
-    fakeram_256x64 {
-      set_pdnsim_inst_power -inst [$inst getName] -power 1.8e-3 -corner $corner
-    }
-  }
+    dict set by_name [string map {\\ {}} [$inst getName]] [$inst getName]
 }
-puts "ir_estimate: each partition counts [format %.2f [expr {$power * 1e3}]] mW"
-report_power -corner $corner
+set powers [open $::env(IR_POWERS)]
+gets $powers header
+set total 0.0
+set count 0
+while {[gets $powers line] >= 0} {
+    lassign [split $line "\t"] name cell internal switching leakage watts
+    if {![dict exists $by_name $name]} {
+        utl::error FLW 960 "Power for $name, which the database does not hold"
+    }
+    set inst [$block findInst [dict get $by_name $name]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::env(IR_MACRO_MW) $master]} {
+        set watts [expr {$watts + 1e-3 * [dict get $::env(IR_MACRO_MW) $master]}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set total [expr {$total + $watts}]
+    incr count
+}
+close $powers
+if {$count == 0} {
+    utl::error FLW 961 "No instance power in $::env(IR_POWERS)"
+}
+puts [format "IR estimate: %d instances, %.2f mW" $count [expr {$total * 1e3}]]
 
-# Place the feed points
-# Each rail is fed on a 50 um grid, VSS half a pitch from VDD, on the nearest M9 strap of its net.
-proc m9_straps {net_name} {
-  set centers {}
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+# Feed each rail at its bump pads and solve
+set limit $::env(IR_LIMIT_PCT)
+set volts $::env(IR_VOLTS)
+set worst 0.0
+foreach net {VDD VSS} {
+    set feeds [open $::env(IR_FEEDS)]
+    set file [open $net.vsrc.csv w]
+    set points 0
+    while {[gets $feeds line] >= 0} {
+        lassign [split $line ,] rail x y size
+        if {$rail ne $net} {
+            continue
+        }
+        puts $file "$x, $y, $size, [expr {$net eq "VDD" ? $volts : 0.0}]"
+        incr points
     }
-  }
-  lsort -integer -unique $centers
+    close $feeds
+    close $file
+    if {$points == 0} {
+        utl::error FLW 962 "No feed point for $net in $::env(IR_FEEDS)"
+    }
+    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $volts : 0.0}]
+    analyze_power_grid -net $net -vsrc $net.vsrc.csv -voltage_file $net.voltage.csv
+
+    # Find the worst instance pin
+    set voltages [open $net.voltage.csv]
+    gets $voltages
+    set drop 0.0
+    set at ""
+    while {[gets $voltages line] >= 0} {
+        set fields [split $line ,]
+        set value [lindex $fields 5]
+        set here [expr {$net eq "VDD" ? $volts - $value : $value}]
+        if {$here > $drop} {
+            set drop $here
+            set at "[lindex $fields 0] ([lindex $fields 3], [lindex $fields 4])"
+        }
+    }
+    close $voltages
+    set percent [expr {100.0 * $drop / $volts}]
+    puts [format "IR estimate: %s drops %.1f mV (%.2f%%) at %s, from %d feed points" $net [expr {$drop * 1e3}] $percent $at $points]
+    set worst [expr {max($worst, $percent)}]
 }
 
-set die [$block getDieArea]
-set pitch 50.0
-set feeds_dir $::env(REPORTS_DIR)
-foreach {net volts offset} [list VDD [lindex $::env(PWR_NETS_VOLTAGES) 1] 0.0 VSS 0.0 [expr {$pitch / 2}]] {
-  set straps [m9_straps $net]
-  set file [open $feeds_dir/feeds_$net.csv w]
-  set count 0
-  for {set x [expr {$pitch / 2 + $offset}]} {$x < [$die xMax] / $scale} {set x [expr {$x + $pitch}]} {
-    set nearest [lindex [lsort -real -command {apply {{a b} {upvar 1 x x; expr {abs($a / 1000.0 - $x) < abs($b / 1000.0 - $x) ? -1 : 1}}}} $straps] 0]
-    for {set y [expr {$pitch / 2}]} {$y < [$die yMax] / $scale} {set y [expr {$y + $pitch}]} {
-      puts $file "[expr {$nearest / $scale}], $y, 1.6, $volts"
-      incr count
-    }
-  }
-  close $file
-  puts "ir_estimate: $count feed points for $net"
-  analyze_power_grid -net $net -corner $corner -vsrc $feeds_dir/feeds_$net.csv \
-    -voltage_file $::env(REPORTS_DIR)/ir_$net.csv
+if {$worst > $limit} {
+    puts [format "IR estimate: FAIL, %.2f%% against %.1f%%" $worst $limit]
+    exit 1
 }
+puts [format "IR estimate: PASS, %.2f%% against %.1f%%" $worst $limit]

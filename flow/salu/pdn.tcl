@@ -18,10 +18,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Supply mesh on M8 and M9
-# M9 is fed from above, so its straps are dense and wide. M8 straps block M6 wherever they land on M5,
-# so they cover under half of M8, which still keeps the estimated drop near 1.4% of the supply.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+# M8 and M9 have the sheet resistance of M7 in this kit, so both carry the widest straps that the deck
+# allows (2 um) at its spacing for wide metal (1 um), which covers two thirds of each layer.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
