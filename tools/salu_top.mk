@@ -67,10 +67,27 @@ salu-place-report:
 			|| exit 1; \
 	done
 
-# Static IR estimate of the placed top, with the partitions' power assumed
+# Static IR estimate of the routed top
+# It reads the powers of the top's sign-off run and adds the macros' assumed power and each partition's
+# own run, so both runs must exist. Each input can be named on the command line.
+IR_ESTIMATE_DB ?= $(SALU_BUILD)/final/salu.odb
+IR_ESTIMATE_POWERS ?= $(SALU_ROOT)/build/signoff/salu/power/instances.tsv
+IR_ESTIMATE_UNIT_REPORT ?= $(SALU_ROOT)/build/signoff/salu_unit/report.json
+IR_ESTIMATE_LIMIT ?= $(shell python3 -c "import tomllib; print(tomllib.load(open('$(SALU_ROOT)/signoff/salu.limits.toml','rb'))['limits']['ir_drop_pct'])")
+salu_ir = $(SALU_BUILD)/ir
+
 .PHONY: salu-ir-estimate
 salu-ir-estimate:
-	$(salu_orfs) run RUN_SCRIPT=$(SALU_ROOT)/flow/salu/ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir_estimate
+	@mkdir -p $(salu_ir)
+	python3 $(SALU_ROOT)/flow/salu/bump_feeds.py --csv $(salu_ir)/feeds.csv
+	@macros=$$(python3 -c "import json, tomllib; \
+	  limits = tomllib.load(open('$(SALU_ROOT)/signoff/salu.limits.toml', 'rb'))['power']['macro_mw']; \
+	  unit = json.load(open('$(IR_ESTIMATE_UNIT_REPORT)'))['figures']['power_mw']; \
+	  print(' '.join(f'{name} {value}' for name, value in {**limits, 'salu_unit': unit}.items()))") || exit 1; \
+	cd $(salu_ir) && IR_DB=$(IR_ESTIMATE_DB) IR_POWERS=$(IR_ESTIMATE_POWERS) IR_FEEDS=$(salu_ir)/feeds.csv \
+	  IR_MACRO_MW="$$macros" IR_LIMIT_PCT=$(IR_ESTIMATE_LIMIT) IR_VOLTS=0.7 \
+	  $(SALU_PIN) laypnr -threads $(SALU_THREADS) -exit $(SALU_ROOT)/flow/salu/ir_estimate.tcl > $(salu_ir)/estimate.log 2>&1; \
+	  status=$$?; grep '^IR estimate' $(salu_ir)/estimate.log || tail -5 $(salu_ir)/estimate.log; exit $$status
 
 # Early sign-off on the placed top: constraints, exceptions and taps in both modes
 .PHONY: salu-early-signoff
