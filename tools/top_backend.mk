@@ -1,9 +1,12 @@
-# Top-level back end: scan, clock tree, routing, GDS, assembly, flat timing and sign-off
+# Top-level back end: scan, clock tree, routing, ECO, GDS, assembly, flat timing and sign-off
 #
 # Included by tools/salu_top.mk, whose paths, pinning and flow command it uses. Each stage removes its own
 # results and those after it, then runs the stock flow's steps for it.
 
 salu_logs = $(SALU_BUILD)/flow/logs/asap7/salu/base
+salu_eco_results = $(SALU_BUILD)/flow/results/asap7/salu/eco
+salu_eco_reports = $(SALU_BUILD)/flow/reports/asap7/salu/eco
+salu_eco_logs = $(SALU_BUILD)/flow/logs/asap7/salu/eco
 salu_final = $(SALU_BUILD)/final
 salu_pictures = $(SALU_BUILD)/pictures
 unit_final = $(SALU_ROOT)/build/salu_unit/final
@@ -18,6 +21,7 @@ salu-backend:
 	$(MAKE) --no-print-directory -f $(SALU_ROOT)/tools/salu_top.mk salu-grt
 	$(MAKE) --no-print-directory -f $(SALU_ROOT)/tools/salu_top.mk salu-route
 	$(MAKE) --no-print-directory -f $(SALU_ROOT)/tools/salu_top.mk salu-finish
+	$(MAKE) --no-print-directory -f $(SALU_ROOT)/tools/salu_top.mk salu-eco
 	$(MAKE) --no-print-directory -f $(SALU_ROOT)/tools/salu_top.mk salu-final
 	$(MAKE) --no-print-directory -f $(SALU_ROOT)/tools/salu_top.mk salu-assemble
 
@@ -25,7 +29,7 @@ salu-backend:
 # The flow starts from the top's current netlist, so a new synthesis always reaches the layout.
 .PHONY: salu-scan-place
 salu-scan-place: salu-netlist
-	rm -f $(salu_results)/[1-6]_* $(salu_results)/route.guide
+	rm -rf $(salu_results)/[1-6]_* $(salu_results)/route.guide $(salu_eco_results)
 	@mkdir -p $(salu_results)
 	cp $(SALU_BUILD)/netlist/salu.v $(salu_results)/1_2_yosys.v
 	cp $(SALU_ROOT)/constraints/salu.func.sdc $(salu_results)/1_2_yosys.sdc
@@ -35,35 +39,48 @@ salu-scan-place: salu-netlist
 # Clock tree, action-RAM and partition taps, and the repair after it
 .PHONY: salu-cts
 salu-cts:
-	rm -f $(salu_results)/[4-6]_* $(salu_results)/route.guide
+	rm -rf $(salu_results)/[4-6]_* $(salu_results)/route.guide $(salu_eco_results)
 	$(salu_orfs) do-cts
 	@grep -hE '^(Clock trunk|Clock tap|Clock report|Hold buffers|worst slack)' $(salu_logs)/4_1_cts.log
 
 # Global route and its repair
 .PHONY: salu-grt
 salu-grt:
-	rm -f $(salu_results)/5_* $(salu_results)/6_* $(salu_results)/route.guide
+	rm -rf $(salu_results)/5_* $(salu_results)/6_* $(salu_results)/route.guide $(salu_eco_results)
 	$(salu_orfs) do-5_1_grt
 
 # Detailed route, fill and the final report with the top's GDS
 .PHONY: salu-route salu-finish
 salu-route:
-	rm -f $(salu_results)/5_2_* $(salu_results)/5_3_* $(salu_results)/5_route.* $(salu_results)/6_*
+	rm -rf $(salu_results)/5_2_* $(salu_results)/5_3_* $(salu_results)/5_route.* $(salu_results)/6_* $(salu_eco_results)
 	$(salu_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 salu-finish:
-	rm -f $(salu_results)/6_*
+	rm -rf $(salu_results)/6_* $(salu_eco_results)
 	$(salu_orfs) do-finish do-gds
 
-# Final views of the top, and the assembled stream with the partition's layout in its four copies
+# ECO round on the routed top, then the final report and the top's GDS of its result
+.PHONY: salu-eco
+salu-eco:
+	rm -rf $(salu_eco_results) $(salu_eco_reports) $(salu_eco_logs)
+	@mkdir -p $(salu_eco_results)
+	$(salu_orfs) FLOW_VARIANT=eco SALU_ECO_START=$(salu_results)/6_final.odb run \
+	  RUN_SCRIPT=$(SALU_ROOT)/flow/salu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(salu_orfs) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(salu_eco_results)/6_1_fill.sdc $(salu_eco_results)/6_final.sdc
+	@grep -h '^ECO' $(salu_eco_logs)/6_eco.log
+
+# Final views of the top from the ECO round, and the assembled stream with the partition's layout in its
+# four copies
 .PHONY: salu-final salu-assemble
 salu-final:
 	@mkdir -p $(salu_final)
-	cp $(salu_results)/6_final.def $(salu_final)/salu.def
-	cp $(salu_results)/6_final.gds $(salu_final)/salu_top.gds
-	cp $(salu_results)/6_final.v $(salu_final)/salu.v
-	cp $(salu_results)/6_final.spef $(salu_final)/salu.spef
-	cp $(salu_results)/6_final.sdc $(salu_final)/salu.sdc
+	cp $(salu_eco_results)/6_final.def $(salu_final)/salu.def
+	cp $(salu_eco_results)/6_final.gds $(salu_final)/salu_top.gds
+	cp $(salu_eco_results)/6_final.v $(salu_final)/salu.v
+	cp $(salu_eco_results)/6_final.spef $(salu_final)/salu.spef
+	cp $(salu_eco_results)/6_final.sdc $(salu_final)/salu.sdc
+	cp $(salu_eco_results)/6_final.odb $(salu_final)/salu.odb
 
 salu-assemble:
 	TOP_GDS=$(salu_final)/salu_top.gds UNIT_GDS=$(unit_final)/salu_unit.gds ASSEMBLED_GDS=$(salu_final)/salu.gds \
@@ -131,3 +148,89 @@ salu-clock-report:
 salu-signoff:
 	test -f $(SALU_ROOT)/build/signoff/salu_unit/report.json
 	cd $(SALU_ROOT) && $(SALU_PIN) signoff run signoff/salu.toml -j $(SALU_THREADS) --out build/signoff/salu
+
+# Scan shift simulation of the routed top
+# Every chain of the assembled design is shifted at once, each on its own clock: the partitions' chains
+# through their four copies and the top's own. The order comes from the routed DEFs of both levels and
+# is checked against the netlists' scan buses and the layout settings. Cells are modelled from their
+# Liberty, which leaves out the clock gate, so that has a model of its own. Each input can be named on
+# the command line.
+SIMULATOR ?= poppy
+SALU_SCAN_NETLIST ?= $(salu_final)/salu.v
+SALU_SCAN_DEF ?= $(salu_final)/salu.def
+SALU_SCAN_UNIT_NETLIST ?= $(unit_final)/salu_unit.v
+SALU_SCAN_UNIT_DEF ?= $(unit_final)/salu_unit.def
+SALU_SCAN_UNIT_LEF ?= $(unit_views)/salu_unit.lef
+SALU_SCAN_CONFIG ?= $(salu_config)
+salu_scan = $(SALU_BUILD)/scan
+salu_scan_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(salu_platform)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
+
+$(salu_scan)/cells.v:
+	@mkdir -p $(@D)
+	$(SALU_PIN) yosys -q -p "$(foreach lib,$(salu_scan_libs),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	  > $(salu_scan)/cells.log 2>&1 || { tail -20 $(salu_scan)/cells.log; exit 1; }
+
+# Chain order of both levels
+# The order is written anew on every run, because its inputs can be named on the command line and an
+# input that changes name keeps an older date.
+.PHONY: salu-scan-order
+salu-scan-order:
+	@mkdir -p $(salu_scan)
+	rm -f $(salu_scan)/chains.svh
+	SCAN_DEF=$(SALU_SCAN_DEF) SCAN_UNIT_DEF=$(SALU_SCAN_UNIT_DEF) SCAN_UNIT_LEF=$(SALU_SCAN_UNIT_LEF) \
+	  SCAN_NETLIST=$(SALU_SCAN_NETLIST) SCAN_UNIT_NETLIST=$(SALU_SCAN_UNIT_NETLIST) SCAN_CONFIG=$(SALU_SCAN_CONFIG) \
+	  SCAN_ORDER=$(salu_scan)/chains.svh FLOW_HOME=$(FLOW_HOME) $(SALU_PIN) openroad -exit -no_init -no_splash \
+	  $(SALU_ROOT)/flow/salu/scan_order.tcl > $(salu_scan)/order.log 2>&1; status=$$?; \
+	  grep '^Scan order' $(salu_scan)/order.log; \
+	  test $$status -eq 0 && test -s $(salu_scan)/chains.svh \
+	  || { rm -f $(salu_scan)/chains.svh; grep -v '^Scan order' $(salu_scan)/order.log | tail -5; exit 1; }
+
+# Simulate one netlist of the top against the chain order
+# Arguments: top netlist, log
+salu_scan_shift = cd $(salu_scan) && $(SALU_PIN) $(SIMULATOR) sim --top salu_scan_tb -timescale 1ps/1ps \
+  --threads 1 --build-threads $(SALU_THREADS) -I $(salu_scan) $(SALU_ROOT)/flow/salu/scan_shift_tb.sv \
+  $(abspath $(1)) $(abspath $(SALU_SCAN_UNIT_NETLIST)) $(salu_scan)/cells.v \
+  $(SALU_ROOT)/flow/salu_unit/icg_model.v $(SALU_ROOT)/models/fakeram_256x64.v \
+  $(SALU_ROOT)/models/fakeregfile_128x64.v > $(2) 2>&1
+
+.PHONY: salu-scan-shift
+salu-scan-shift: salu-scan-order $(salu_scan)/cells.v
+	@echo "Shifting through the chains of $(SALU_SCAN_NETLIST)"
+	$(call salu_scan_shift,$(SALU_SCAN_NETLIST),$(salu_scan)/shift.log); status=$$?; \
+	  grep -E '^(Scan|SCAN)' $(salu_scan)/shift.log; \
+	  grep -q '^SCAN PASS' $(salu_scan)/shift.log && exit $$status || { tail -5 $(salu_scan)/shift.log; exit 1; }
+
+# The same test on a copy of the top netlist with one scan link cut
+# The scan input of the SALU_SCAN_CUT_FLOP-th scan flop in the netlist is tied low. The target passes
+# only when the test ends on its count of mismatches.
+SALU_SCAN_CUT_FLOP ?= 1000
+salu_scan_cut = $(salu_scan)/cut
+
+.PHONY: salu-scan-shift-cut
+salu-scan-shift-cut: salu-scan-order $(salu_scan)/cells.v
+	@mkdir -p $(salu_scan_cut)
+	awk -v target=$(SALU_SCAN_CUT_FLOP) '/^ SDFH/ {flop++; name = $$2} \
+	  !done && flop == target && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") {print "Cut: scan input of " name " tied low"; done = 1} \
+	  {print > "$(salu_scan_cut)/salu.v"}' $(SALU_SCAN_NETLIST)
+	@! cmp -s $(SALU_SCAN_NETLIST) $(salu_scan_cut)/salu.v || { echo "No scan link cut"; exit 1; }
+	@echo "Shifting through the chains of $(salu_scan_cut)/salu.v"
+	-$(call salu_scan_shift,$(salu_scan_cut)/salu.v,$(salu_scan_cut)/shift.log)
+	@grep -E '^(Scan|SCAN)' $(salu_scan_cut)/shift.log; \
+	  grep -q '^SCAN FAIL: [0-9]* mismatches' $(salu_scan_cut)/shift.log \
+	  || { echo "The cut was not caught"; tail -5 $(salu_scan_cut)/shift.log; exit 1; }
+
+# Final checks of the routed top: hold buffers and SLVT share of its own cells, channels between partitions
+# Each input can be named on the command line.
+SALU_HOLD_LIMIT ?= 10
+SALU_SLVT_LIMIT ?= 28
+SALU_CHANNEL_LIMIT ?= 10
+SALU_CHECK_DEF ?= $(salu_final)/salu.def
+SALU_CHECK_UNIT_LEF ?= $(unit_views)/salu_unit.lef
+
+.PHONY: salu-final-check
+salu-final-check:
+	CHECK_DEF=$(SALU_CHECK_DEF) CHECK_LEFS="$(salu_platform)/lef/fakeram_256x64.lef $(SALU_CHECK_UNIT_LEF)" \
+	  CHECK_PARTITION=salu_unit CHECK_HOLD_LIMIT=$(SALU_HOLD_LIMIT) CHECK_SLVT_LIMIT=$(SALU_SLVT_LIMIT) \
+	  CHECK_CHANNEL_LIMIT=$(SALU_CHANNEL_LIMIT) FLOW_HOME=$(FLOW_HOME) \
+	  $(SALU_PIN) openroad -exit -no_init -no_splash $(SALU_ROOT)/flow/check_final.tcl
