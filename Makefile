@@ -61,13 +61,17 @@ test: function unit-ci early
 
 # Every level from the RTL to GDS, then the sign-off command and the project's own checks
 # The partition comes first: the top is built on its views and its sign-off reads the partition's run.
+# Every step runs even when an earlier check fails, and the failing steps are listed at the end. The
+# layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
+SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-scan-shift xprop \
+  salu-backend salu-final-check salu-flat-timing salu-clock-report salu-scan-shift salu-signoff salu-ir-estimate
+SIGNOFF_TOP_CPUS ?= 0-7
+
 .PHONY: signoff
 signoff:
-	$(MAKE) unit-signoff
-	$(MAKE) unit-clock-report
-	$(MAKE) unit-scan-shift
-	$(MAKE) xprop
-	$(MAKE) salu-backend
-	$(MAKE) salu-flat-timing
-	$(MAKE) salu-clock-report
-	$(MAKE) salu-signoff
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step THREADS=4 SALU_THREADS=8 SALU_CPUS=$(SIGNOFF_TOP_CPUS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
