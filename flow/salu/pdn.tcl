@@ -26,9 +26,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# Each partition has its supply straps on M5, joined from the top's M8 straps by stacked vias.
+# Each partition has its supply straps on M5, joined from the top's M8 straps by stacked vias. Three
+# columns of cuts keep the stacks' M7 pads narrow, since M7 carries the top's wires over the partitions.
 define_pdn_grid -name units -macro -cells salu_unit -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid units -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid units -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 3
 
 # Action RAMs
 # The RAM supply stripes lie on M4 under the top's M5 straps.
