@@ -41,7 +41,7 @@ salu-scan-place: salu-netlist
 salu-cts:
 	rm -rf $(salu_results)/[4-6]_* $(salu_results)/route.guide $(salu_eco_results)
 	$(salu_orfs) do-cts
-	@grep -hE '^(Clock trunk|Clock tap|Clock report|Hold buffers|worst slack)' $(salu_logs)/4_1_cts.log
+	@grep -hE '^(Clock trunk|Clock gate|Clock tap|Clock report|Hold buffers|worst slack)' $(salu_logs)/4_1_cts.log
 
 # Global route and its repair
 .PHONY: salu-grt
