@@ -30,8 +30,10 @@ proc extract_and_count {stage} {
 }
 set before [extract_and_count "before"]
 
-# Repair only if something fails
-set failing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 ||
+# Repair only if something fails, or hold is within its margin
+# Sign-off read hold 3.4 ps lower than this extraction on one macro input (run 112), so hold under the
+# repair's 5 ps margin counts as failing here.
+set failing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 5.0 ||
                    [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]}]
 if {$failing} {
 

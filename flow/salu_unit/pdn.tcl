@@ -20,4 +20,4 @@ add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 # Their supply pins are M4 bars across the whole macro, joined where the M5 straps cross them.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M4 M5} -max_columns 3
