@@ -317,9 +317,10 @@ proc clock_nets_between {low high} {
 # Move late gated branches to an earlier net of the tree
 # The tree builder balances the branches behind clock gates coarsely. The action word's gate drives 64
 # registers spread around the channel crossing, and once the taps loaded the tree its branch came 50 ps
-# after the mean of the top's registers, which set the skew across the hierarchy. A gate whose registers
-# arrive more than 15 ps after that mean takes its clock from the net of the tree, up to 60 ps earlier
-# than its own, that brings them nearest the mean.
+# after the mean of the top's registers, which set the skew across the hierarchy. Routing slows a gated
+# branch by about 20 ps more than the estimate here, so a gate whose registers arrive more than 5 ps after
+# that mean takes its clock from the net of the tree, up to 60 ps earlier than its own, that brings them
+# nearest the mean.
 proc balance_gates {round} {
   set block [ord::get_db_block]
   set register_aim [mean [lmap pin [core_register_pins] { late_arrival $pin }]]
@@ -337,7 +338,7 @@ proc balance_gates {round} {
       continue
     }
     set late [expr {[gate_mean $sinks] - $register_aim}]
-    if {$late <= 15.0} {
+    if {$late <= 5.0} {
       continue
     }
     set below [subtree_nets $gated]
