@@ -22,8 +22,9 @@ CORE_RIGHT = 231.12
 
 
 def strap_centres(net):
-    first = CORE_X + STRAP_OFFSET + STRAP_WIDTH / 2
-    if net == "VSS":
+    # The grid places the offset at the centre of the first strap, which is VSS's, and VDD's follows
+    first = CORE_X + STRAP_OFFSET
+    if net == "VDD":
         first += STRAP_WIDTH + STRAP_SPACING
     centres = []
     x = first
