@@ -621,17 +621,25 @@ top 2%, because the drops of the two levels add.
 
 The partition's grid has rails on M1 and M2 along the rows and vertical
 straps on M5 over the whole outline, including the macros, whose M4 power
-pins are joined to the straps. The M5 straps are the partition's power pins.
-The top's grid adds horizontal straps on M8 and vertical straps on M9, which
-reach the partitions' M5 straps and the bands' own grid through via stacks.
-The M9 mesh is fed at points 50 um apart along each strap, standing for the
-chip's bump distribution above the stage.
+pins are joined to the straps. The M5 straps are the partition's power pins,
+0.408 um wide at a 5.4 um pitch for each rail. The top's grid adds
+horizontal straps on M8 and vertical straps on M9, which reach the
+partitions' M5 straps and the bands' own grid through via stacks. In this
+kit M8 and M9 have the sheet resistance of M7 (0.40 ohm a square), so both
+carry 2 um straps at a 6 um pitch, which covers two thirds of each layer.
 
-Each 128x64 macro counts 1.2 mW and each 256x64 macro 1.8 mW, 22.8 mW for
-the 18 macros. The top's share is close. A first estimate of 1.1 to 1.3
-W/mm2 gives 1.8 to 2.1% of drop with these feeds (estimate), so the M8
-and M9 straps are sized from the first power figure of the sustained
-workload.
+Each rail is fed by a bump every 50 um in x and y, with VSS half a pitch
+from VDD in both, so the two rails form a checkerboard centred on the die.
+Each bump lands on a 12 um pad that joins the M9 straps of its rail under
+it. This array stands for the chip's bump distribution above the stage.
+
+Each 128x64 macro counts 1.2 mW and each 256x64 macro 1.8 mW, added to the
+power of its typical-only view. The sustained workload gives 30.2 mW for
+each partition and 139 mW for the stage (estimates), about 5 W/mm2, four
+times the plan's first figure. The sign-off analysis at the top loads each
+partition copy at the middle of each of its M5 supply pins, so the width of
+those pins sets much of the top's drop. At these powers the partition drops
+0.64% and the top 1.90% (run 018).
 
 
 Sizes and margins

@@ -23,3 +23,10 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 013-top-first-signoff,2026-12-24,signoff,0.067,0.000,0.009,,367,3417,22249
 014-top-grid-stacks,2026-12-24,signoff,0.077,0.000,0.009,1798,0,3433,22417
 015-top-second-signoff,2026-12-24,signoff,0.077,0.000,0.009,1798,0,3433,22417
+016-top-seventh-chain-and-mesh,2026-12-24,signoff,0.085,0.000,0.008,714,0,3482,22675
+110-unit-signoff-again,2026-12-24,signoff,0.029,0.000,0.012,9,0,1094.3,7472
+111-unit-wide-straps,2026-12-24,signoff,0.041,0.000,0.006,,0,1072.7,
+017-top-gated-branches,2026-12-24,signoff,0.127,0.000,0.007,559,0,3533,
+112-unit-array-vias,2026-12-24,signoff,0.047,0.000,-0.003,3,0,1073.8,
+113-unit-hold-margin,2026-12-24,signoff,0.045,0.000,0.012,3,0,1077.1,7325
+018-top-signoff-pass,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
