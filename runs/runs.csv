@@ -30,3 +30,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 112-unit-array-vias,2026-12-24,signoff,0.047,0.000,-0.003,3,0,1073.8,
 113-unit-hold-margin,2026-12-24,signoff,0.045,0.000,0.012,3,0,1077.1,7325
 018-top-signoff-pass,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
+019-make-signoff-clean,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
