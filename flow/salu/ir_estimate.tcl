@@ -34,7 +34,7 @@ set count 0
 while {[gets $powers line] >= 0} {
     lassign [split $line "\t"] name cell internal switching leakage watts
     if {![dict exists $by_name $name]} {
-        utl::error FLW 960 "Power for $name, which the database does not hold"
+        utl::error FLW 980 "Power for $name, which the database does not hold"
     }
     set inst [$block findInst [dict get $by_name $name]]
     set master [[$inst getMaster] getName]
@@ -47,7 +47,7 @@ while {[gets $powers line] >= 0} {
 }
 close $powers
 if {$count == 0} {
-    utl::error FLW 961 "No instance power in $::env(IR_POWERS)"
+    utl::error FLW 981 "No instance power in $::env(IR_POWERS)"
 }
 puts [format "IR estimate: %d instances, %.2f mW" $count [expr {$total * 1e3}]]
 
@@ -70,7 +70,7 @@ foreach net {VDD VSS} {
     close $feeds
     close $file
     if {$points == 0} {
-        utl::error FLW 962 "No feed point for $net in $::env(IR_FEEDS)"
+        utl::error FLW 982 "No feed point for $net in $::env(IR_FEEDS)"
     }
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $volts : 0.0}]
     analyze_power_grid -net $net -vsrc $net.vsrc.csv -voltage_file $net.voltage.csv
