@@ -59,8 +59,8 @@ set_output_delay {*}$apb -max 2500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan chains, 30% of the period of their own clock
-# Chains 0 to 13 are clocked by clk and chain 14 by pclk.
-set apb_chain 14
+# Chains 0 to 14 are clocked by clk and chain 15 by pclk.
+set apb_chain 15
 set core_scan_in [get_ports scan_in* -filter "name != scan_in\[$apb_chain\]"]
 set core_scan_out [get_ports scan_out* -filter "name != scan_out\[$apb_chain\]"]
 set apb_scan_in [get_ports scan_in\[$apb_chain\]]

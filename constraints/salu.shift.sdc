@@ -36,9 +36,9 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Every port, 30% of the shift period on its own clock
-# The APB port, its reset and chain 14 belong to pclk. In shift the reset pins bypass their synchronizers
+# The APB port, its reset and chain 15 belong to pclk. In shift the reset pins bypass their synchronizers
 # and are driven with the scan clocks, so they are timed like the other inputs.
-set apb_chain 14
+set apb_chain 15
 set apb_filter "name =~ apb_* || name == presetn || name == scan_in\[$apb_chain\] || name == scan_out\[$apb_chain\]"
 set clocks_filter "name == clk || name == pclk"
 set apb_inputs [get_ports * -filter "direction == input && ($apb_filter)"]

@@ -82,15 +82,15 @@ has 30% of the 10 ns period on each side.
      - 0 in ``func``, 1 in ``shift``.
    * - ``scan_in``
      - in
-     - 15
+     - 16
      - south
      - chain's clock
      - 30% of the period
-     - Bit 2u + c is chain c of unit u. Bits 8 to 13 are the top's ``clk``
-       chains and bit 14 its ``pclk`` chain.
+     - Bit 2u + c is chain c of unit u. Bits 8 to 14 are the top's ``clk``
+       chains and bit 15 its ``pclk`` chain.
    * - ``scan_out``
      - out
-     - 15
+     - 16
      - south
      - chain's clock
      - 30% of the period
@@ -432,8 +432,8 @@ Address map
 ===========
 
 Addresses are byte addresses, and ``apb_paddr[1:0]`` is ignored. Here u is a
-unit (0 to 3), s a slot (below ``SLOT_COUNT``, which is 8 unless changed
-after the first synthesis) and w a word (0 to 511).
+unit (0 to 3), s a slot (below ``SLOT_COUNT``, which is 12) and w a word
+(0 to 511).
 
 .. list-table:: Address map
    :header-rows: 1

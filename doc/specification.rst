@@ -10,8 +10,9 @@ predicates exactly 8 cycles later. The top level, ``salu``, holds the input
 and output registers, the four operand crossbars and hashes, the action-data
 memory and the APB slave with its clock-domain bridge. It contains four
 copies (``u_unit0`` to ``u_unit3``) of one hardened partition, ``salu_unit``,
-each of which holds one stateful unit. The assembled design has about 98,000
-placed cells and 18 SRAM macros.
+each of which holds one stateful unit. The plan estimated the assembled
+design at about 98,000 placed cells. At 12 instruction slots it synthesizes
+to 37,735 standard cells and 18 SRAM macros (see "Sizes and margins").
 
 Its ports, registers and instruction encoding, and the outcome wherever two
 requests meet on one address or resource, are given in *Surat-SALU
@@ -476,10 +477,10 @@ Every flop except those of the reset synchronizers is a scan flop. The
 chains stay within their clock domain and within their level, and no chain
 holds more than 800 flops. Each partition has two chains, which pass to top
 ports unchanged (bit 2u + c of ``scan_in`` and ``scan_out`` is chain c of
-unit u). The top's own seven chains are bits 8 to 14: six on ``clk`` and
-bit 14 on ``pclk``. The chain counts are constants in ``salu_pkg``. The
-seventh top chain was added after RTL freeze, because the top's 4,139
-``clk`` flops filled five chains to 827 and 828 flops each.
+unit u). The top's own eight chains are bits 8 to 15: seven on ``clk`` and
+bit 15 on ``pclk``. The chain counts are constants in ``salu_pkg``. At 12
+instruction slots the top has 5,307 ``clk`` flops, which six chains would
+hold at 885 each, so it has seven ``clk`` chains of up to 759 flops.
 
 Clock gates, memories and synchronizers are instantiated only through the
 wrappers ``salu_clock_gate``, ``salu_regfile``, ``salu_ram`` and
@@ -667,35 +668,42 @@ with the formula.
 ``SLOT_COUNT`` moves the size most, because it sets the instruction stores
 in the units and the per-slot select and mask tables in the top. It is 8 as
 planned and may be set from 4 to 12 after the first synthesis, to the value
-whose cell counts come nearest the estimates of 21,000 cells per partition
-and 14,000 in the top's own logic.
+whose cell count comes nearest the estimate of a stage of about 98,000 cells
+(4 x 21,000 in the partitions and 14,000 in the top's own logic).
 
-.. list-table:: Measured sizes (first synthesis at the slow corner, runs 101 and 103)
+.. list-table:: Synthesized sizes at the slow corner (runs 101 and 020)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Measured
+     - ``SLOT_COUNT`` = 8
+     - ``SLOT_COUNT`` = 12
    * - ``salu_unit`` cells
-     - 5,224 (1,210 flops), 5,570 at ``SLOT_COUNT`` = 12
-   * - ``salu`` own cells
-     - 12,277 standard cells and 101 clock gates (4,234 flops)
+     - 5,224 (1,210 flops)
+     - 5,692 (1,535 flops)
+   * - ``salu`` own cells, clock gates included
+     - 12,378 (4,234 flops)
+     - 14,967 (5,402 flops)
+   * - whole stage, standard cells
+     - about 33,300
+     - 37,735
    * - ``salu_unit`` standard-cell area after scan
-     - 892.8 um2, with 1,123.6 um2 of macros
-   * - ``SLOT_COUNT`` chosen
-     - 8
-   * - ``salu_unit`` outline from the formula
-     - core 3,600 um2, die 74.25 x 52.11 um
-   * - ``salu`` outline
-     - die 232.2 x 116.1 um
+     - 892.8 um2
+     - 1,030.1 um2
 
-The partition came out at a quarter of the estimate, and no accepted
-``SLOT_COUNT`` changes that, because each slot adds only about 90 cells to a
-unit. The top's own logic is near its estimate at 8 slots and would exceed it
-by about a quarter at 12. ``SLOT_COUNT`` therefore stays at 8, and the
-outlines follow the measured sizes rather than the plan's first estimate.
-The whole stage holds about 33,000 synthesized cells against the plan's
-98,000.
+Each slot adds only about 120 cells to a unit and about 650 to the top,
+because a slot is a few registers of instruction, select and mask with their
+lookup. Every accepted value therefore leaves the stage far below the
+estimate, and 12 comes nearest it, so ``SLOT_COUNT`` is 12. The estimate
+assumed a larger datapath per unit than the function needs. The design is
+not padded to reach it, so the stage holds about 38,000 synthesized cells
+against the plan's 98,000, and the outlines follow the measured sizes.
+
+At 12 slots the formula gives a core of (1,030.1 + 1,123.6) / 0.56 =
+3,846 um2. The core keeps the proportion of 1.44 found at the first outline
+(run 103), which leaves a band of about 17 um under the macro row for the
+datapath's horizontal wires, and snaps to the site grid (0.054 x 0.270 um):
+74.574 x 51.57 um, with 1.08 um margins.
 
 RTL freeze
 ----------

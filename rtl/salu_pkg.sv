@@ -3,10 +3,10 @@ package salu_pkg;
 
   // Sizes
   localparam int UNIT_COUNT = 4;
-  localparam int SLOT_COUNT = 8;
+  localparam int SLOT_COUNT = 12;
   localparam int SLOT_BITS = (SLOT_COUNT > 1) ? $clog2(SLOT_COUNT) : 1;
   localparam int UNIT_SCAN_CHAINS = 2;
-  localparam int TOP_SCAN_CHAINS = 7;
+  localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = UNIT_COUNT * UNIT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Instruction store words

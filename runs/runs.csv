@@ -31,3 +31,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 113-unit-hold-margin,2026-12-24,signoff,0.045,0.000,0.012,3,0,1077.1,7325
 018-top-signoff-pass,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
 019-make-signoff-clean,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
+020-twelve-slots,2026-12-24,synthesis,-0.030,-1.221,,,,12172,37817

@@ -70,11 +70,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["pkt_slot[3]"]
-reason = "pkt_slot is four bits wide at every SLOT_COUNT, and the top sends a slot below SLOT_COUNT (8) with pkt_valid, as the Surat-SALU interface states for pkt_slot, so its top bit is not read"
-
 # Power of the sustained workload, which gives the activity of the register arrays too
 [power]
 workload = "test=workload"

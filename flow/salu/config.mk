@@ -53,12 +53,12 @@ export TAPCELL_TCL = $(salu_flow)/tapcell.tcl
 export PDN_TCL = $(salu_flow)/pdn.tcl
 
 # Scan
-# The top's own flops form chains 8 to 13 on clk and chain 14 on pclk, as the constraints assume. The
+# The top's own flops form chains 8 to 14 on clk and chain 15 on pclk, as the constraints assume. The
 # partitions' chains 0 to 7 pass through to their ports.
 export POST_FLOORPLAN_TCL = $(salu_flow)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(salu_flow)/scan_stitch.tcl
-export TOP_SCAN_CORE_CHAINS = 8 9 10 11 12 13
-export TOP_SCAN_APB_CHAINS = 14
+export TOP_SCAN_CORE_CHAINS = 8 9 10 11 12 13 14
+export TOP_SCAN_APB_CHAINS = 15
 export TOP_SCAN_LENGTH = 800
 
 # Pins
