@@ -709,7 +709,8 @@ RTL freeze
 ----------
 
 The RTL is frozen, with these outlines. After freeze an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Each level's sign-off
+configuration holds its die area as a goal.
 
 .. list-table:: Frozen outlines
    :header-rows: 1
@@ -720,29 +721,30 @@ reason from a report, a review or a failing test.
      - Core
      - Starting utilization
    * - ``salu_unit``
-     - 74.25 x 52.11 um (3,869 um2)
-     - 72.09 x 49.95 um (3,601 um2)
-     - 56.0% (892.8 um2 of cells after scan and 1,123.6 um2 of macros)
+     - 76.734 x 53.73 um (4,122.92 um2)
+     - 74.574 x 51.57 um (3,845.8 um2)
+     - 56.0% (1,030.1 um2 of cells after scan and 1,123.6 um2 of macros)
    * - ``salu``
-     - 232.2 x 116.1 um (26,958 um2)
-     - 230.04 x 113.94 um (26,211 um2)
+     - 238.68 x 119.34 um (28,484.07 um2)
+     - 236.52 x 117.18 um (27,715.4 um2)
      - four partitions, two action RAMs and the top's own cells
 
 Top outline
 -----------
 
-The top's width is the west band (about 52 um), two partition widths, one
-channel and the east band. Its height is two partition heights, one channel
-and the core margin. With the plan's partition estimate
-this gave about 284 x 142 um, of which the east band takes about 16 um and
-the margin about 4 um of the height. The west band holds the action RAM
-pair, 2 x 16.72 um wide and 42 um tall, with its shared pin channel.
+The top's width is the west band, two partition widths, one channel and the
+east band. Its height is two partition heights, one channel and the core
+margins. With the plan's partition estimate this gave about 284 x 142 um, of
+which the east band takes about 16 um and the margin about 4 um of the
+height. The west band holds the action RAM pair, 2 x 16.72 um wide and 42 um
+tall, with its shared pin channel.
 
-With the measured partition of 74.25 x 52.11 um, two partition heights, a
-9.67 um row channel and the 1.08 um core margins give 116.1 um, and the 2:1
-outline is 232.2 um wide. The partitions are placed at x = 61.15 um (west
-column) and 143.38 um (east column), with a 7.97 um column channel, which
-leaves a west band of 60.07 um and an east band of 13.49 um.
+With the partition of 76.734 x 53.73 um, two partition heights, a row
+channel of about 9.7 um and the 1.08 um core margins give 119.34 um, and the 2:1
+outline is 238.68 um wide. The partitions are placed at x = 62.64 um (west
+column) and 147.41 um (east column), with a 8.03 um column channel and a
+9.67 um row channel, which leaves a west band of 61.56 um and an east band of
+13.46 um.
 
 Port budgets
 ------------

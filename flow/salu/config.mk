@@ -43,8 +43,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* O2A1O1*xp*_ASAP7
 # Floorplan
 # A 2:1 outline with a 1.08 um core margin, on whole sites and rows. Its height is two partitions and a
 # channel, and its width adds the west band, the column channel and the east band to two partitions.
-export DIE_AREA = 0 0 232.2 116.1
-export CORE_AREA = 1.08 1.08 231.12 115.02
+export DIE_AREA = 0 0 238.68 119.34
+export CORE_AREA = 1.08 1.08 237.6 118.26
 export MACRO_PLACEMENT_TCL = $(salu_flow)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08

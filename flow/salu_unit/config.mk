@@ -29,11 +29,11 @@ export UNIT_SDC = $(REPOSITORY)/constraints/salu_unit.func.sdc
 export SDC_FILE = $(UNIT_SDC)
 
 # Outline
-# Synthesized standard-cell area after scan (892.8 um2) plus four register arrays (1,123.6 um2) at 56% of
+# Synthesized standard-cell area after scan (1,030.1 um2) plus four register arrays (1,123.6 um2) at 56% of
 # the core, on the site grid (0.054 by 0.270 um). The core is 1.44 times as wide as it is tall, which
 # leaves a 16 um band under the macro row for the datapath's horizontal wires.
-export CORE_AREA = 1.08 1.08 73.17 51.03
-export DIE_AREA = 0 0 74.25 52.11
+export CORE_AREA = 1.08 1.08 75.654 52.65
+export DIE_AREA = 0 0 76.734 53.73
 export UNIT_UTILIZATION = 56
 
 # Floorplan
