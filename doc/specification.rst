@@ -581,9 +581,16 @@ disconnected before clock tree synthesis and reconnected to the tap after
 it. Where FF hold still fails at a memory input, one hold buffer is placed
 on that net.
 
-Clock tree synthesis estimates wires with M5 and M6 resistance, and the
-top's trunk is routed with double width and spacing. A partition's tree
-uses only the partition's layers.
+Clock tree synthesis estimates wires with M5 and M6 resistance. Every clock
+net that drives other clock cells is routed with double width and spacing:
+at the top the trunk from the ``clk`` pin to the root, the root's net to the
+partition and RAM taps, the tap branches and every inner net of the register
+tree, and in the partition the inner nets of its tree. The tree builder
+itself is told to apply no rule, because it builds the tree before the taps
+exist. The rule is assigned after the taps are hung, by a query of the nets
+that drive clock cells, so the nets at the register pins keep the default
+rule and the pins stay easy to reach. A partition's tree uses only the
+partition's layers.
 
 .. list-table:: Clock budgets at SS
    :header-rows: 1
@@ -809,6 +816,40 @@ one, the 320 buffers would take under 1% of its standard-cell area
 (estimate), well within the 5% plan.
 
 The static IR budget is split between the levels as given under "Power".
+
+ECO margins
+-----------
+
+The ECO rounds judge slack on the layout tool's own extraction, and sign-off
+extracts the layout again. On the signed-off layouts of 8 slots the flow's
+parasitics hold about 8% more capacitance than sign-off's, so the flow reads
+setup lower than sign-off and hold higher. Port paths also count from a
+register picked near the mean clock arrival, and the ECO round makes that
+pick before it extracts, so its pick can differ from sign-off's. The flow's
+reading exceeded sign-off's by at most 4.9 ps of hold, on a partition input
+to a register-array pin, and by 2.1 ps of setup, on a top-level port path
+(run 030).
+
+Each margin is that bound, rounded up to the whole picosecond, plus 2 ps for
+the layouts, corners and modes that were not compared. An ECO round repairs
+where slack is under its margin, and repairs up to it.
+
+.. list-table:: ECO margins
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Offset bound
+     - Allowance
+     - Margin
+   * - Hold, FF
+     - 4.9 ps
+     - 2 ps
+     - 7 ps
+   * - Setup, SS
+     - 2.1 ps
+     - 2 ps
+     - 5 ps
 
 
 Decisions

@@ -2,23 +2,31 @@
 # Supply feed points under the bumps
 
 import argparse
+import pathlib
+import re
 
 # Bump array
 # Each rail has a bump every 50 um in x and y, and VSS sits half a pitch from VDD in both, so the two
 # rails form a checkerboard centred on the die. A bump lands on a 12 um pad, which joins every M9 strap
-# of its rail under it.
-DIE_WIDTH = 232.2
-DIE_HEIGHT = 116.1
+# of its rail under it. The outline comes from the top's flow settings.
+def outline(name):
+    config = pathlib.Path(__file__).with_name("config.mk").read_text()
+    found = re.search(rf"^export {name} = (.*)$", config, re.M)
+    if not found:
+        raise SystemExit(f"bump_feeds: no {name} in the top's config.mk")
+    return [float(value) for value in found.group(1).split()]
+
+
+_, _, DIE_WIDTH, DIE_HEIGHT = outline("DIE_AREA")
+CORE_X, _, CORE_RIGHT, _ = outline("CORE_AREA")
 PITCH = 50.0
 PAD = 12.0
 
 # M9 straps of the grid script
-CORE_X = 1.08
 STRAP_WIDTH = 2.0
 STRAP_SPACING = 1.0
 STRAP_PITCH = 6.0
 STRAP_OFFSET = 1.0
-CORE_RIGHT = 231.12
 
 
 def strap_centres(net):

@@ -67,7 +67,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+# Every port with a budget is driven or loaded as the constraints say, and the input and output registers
+# stand at the pins, so the ports get no buffers of their own.
 export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -77,6 +80,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # allows, and no skew on purpose. A delay cell between the root and the tree holds the top's registers
 # back for the partitions' own trees. The partitions and the action RAMs are hung on the root after the
 # tree, with the partition's own clock delay taken from its slow view, or from its plan until that exists.
+# The builder puts no rule on the nets (-apply_ndr none), because post_cts.tcl gives double width and
+# spacing to the trunk from the clk pin, the taps of the partitions and RAMs, and every inner net of the
+# tree once they exist. Only the nets at the register pins keep the default rule.
 export PRE_CTS_TCL = $(salu_flow)/cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 -may_skew 0 -useful_skew 0 -max_slew 45 -apply_ndr none

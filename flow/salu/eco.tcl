@@ -52,8 +52,12 @@ proc extract_and_count {stage} {
 }
 
 # Tell whether anything fails
+# Sign-off's extraction read hold up to 4.9 ps lower and setup up to 2.1 ps lower than the flow's (run
+# 030), so slack under these margins counts as failing, as the specification derives.
+set hold_margin 7.0
+set setup_margin 5.0
 proc failing {counts} {
-    expr {[dict get $counts setup] < 0 || [dict get $counts hold] < 0 ||
+    expr {[dict get $counts setup] < $::setup_margin || [dict get $counts hold] < $::hold_margin ||
           [dict get $counts slew] || [dict get $counts capacitance] || [dict get $counts fanout]}
 }
 set before [extract_and_count "before"]
@@ -91,15 +95,14 @@ if {[failing $before]} {
         }
     }
 
-    # Repair setup and hold where they miss
-    # Hold repair also pads the ends that meet narrowly (175 buffers on the routed top), so it runs only
-    # where hold misses. Setup keeps 5 ps in hand for the wires of the changed nets, which are timed on
-    # estimates until they are routed.
-    if {[worst_slack -max] < 0} {
-        repair_timing -setup -setup_margin 5
+    # Repair setup and hold where they are within their margins
+    # Hold repair also pads every end under its margin (175 buffers on the routed top at 5 ps), so it runs
+    # only where the worst hold is under the margin.
+    if {[worst_slack -max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin 5
+    if {[worst_slack -min] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
     }
 
     # Legalize the new and resized cells

@@ -1,11 +1,19 @@
 # Timing repair on the global routes
 
 # Repair setup and hold without the design repair
-# The stock step's design repair buffers every net that runs into or over a partition for sharper edges
-# than any limit asks (about 12,000 buffers, which overflowed the routes), so the flow skips it and runs
-# the timing repair alone here. The limits were met at the tree.
+# The slew, capacitance and fanout limits were repaired at placement and after the tree, so the stock
+# step's incremental repair is skipped and only the timing repair runs here.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Balance the gated branches on the routes
+# Routing slows a gated branch more than the placement estimate that balanced it after the tree, so the
+# late branches are moved again before the hold repair pads their paths.
+source [file join [file dirname [info script]] clock_branches.tcl]
+balance_gates 5 global_routing
+set arrivals [lmap pin [core_register_pins] { late_arrival $pin }]
+puts [format "Clock report: top registers at %.1f to %.1f ps, mean %.1f ps at SS on the global routes" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
 repair_timing_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

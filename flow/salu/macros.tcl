@@ -102,10 +102,23 @@ lassign $rams low_bank high_bank
 set low_box [place $low_bank $core_left $ram_row MY]
 place $high_bank [expr {[lindex $low_box 2] + $ram_channel}] $ram_row R0
 
-# Keep the top's logic out of the west half of the row channel
-# That half carries the wires from the west band to the east column. A soft blockage keeps global
-# placement out and leaves its rows to later buffers. The east half stays open, so the east column's
-# port registers can sit where the channels cross.
-lassign $south_west_box channel_left - channel_right channel_bottom
+# Keep the top's logic out of the row channel
+# The channel carries the wires from the west band to the east column and the east band. A soft
+# blockage keeps global placement out and leaves its rows to later buffers. With the east half open,
+# the placer spread the lanes' slot tables along the whole channel, whose gated clock branches then
+# reached from the west band to the east band and came 30 ps late, and the crossing of the channels
+# overflowed at global routing.
+lassign $south_west_box channel_left - - channel_bottom
+lassign $south_east_box - - channel_right -
 lassign $north_west_box - channel_top - -
 create_blockage -region [list $channel_left $channel_bottom $channel_right $channel_top] -soft
+
+# Keep the top's logic out of the west part of the east band
+# The east band holds the output registers beside the east edge. With the band open, the placer put the
+# action word's registers and part of the control-plane read mux there, and their wires to the
+# partitions' west pins ran back along the row channel, which overflowed at global routing. A soft
+# blockage leaves a strip of 5 um at the east edge to the output registers and the rest to later buffers.
+set register_strip 5.0
+lassign $south_east_box - - band_left -
+create_blockage -region [list $band_left $core_bottom [expr {$core_right - $register_strip}] $core_top] -soft
+puts "macros: east band open for [format %.1f $register_strip] um at the east edge"

@@ -3,25 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Late rising arrival of a pin at SS
-proc late_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
+# Clock tree queries and the balance of gated branches
+source [file join [file dirname [info script]] clock_branches.tcl]
 
-# Clock pins of the top's own registers on clk
-proc core_register_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 # List the inner nets of the register tree with the arrival at their driver
 # Leaf nets and the branches are left out.
@@ -130,25 +114,6 @@ proc make_branch {name term side {stages 2}} {
   return [list $tap $driver $leaf $cells]
 }
 
-# List the cells that a clock net reaches through the tree's buffers and gates
-proc tree_sinks {net} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend found {*}[tree_sinks [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* $master]} {
-      lappend found {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend found [$inst getName]
-    }
-  }
-  return $found
-}
 
 # Size a branch to bring its clock pin nearest an aimed arrival
 # A partition's branch hangs on the root's net, the earliest tap of the tree. A RAM must come later than
@@ -256,117 +221,6 @@ proc unit_insertion {} {
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
-# Nets of the tree below a net, through its buffers and gates
-proc subtree_nets {net} {
-  set found [list [$net getName]]
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    set output ""
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set output [$inst findITerm Y]
-    } elseif {[string match ICG* $master]} {
-      set output [$inst findITerm GCLK]
-    }
-    if {$output ne "" && [$output getNet] ne "NULL"} {
-      lappend found {*}[subtree_nets [$output getNet]]
-    }
-  }
-  return $found
-}
-
-# Mean late arrival at the clock pins of a gate's registers
-proc gate_mean {sinks} {
-  set arrivals {}
-  foreach name $sinks {
-    set pin [get_pins -quiet $name/CLK]
-    if {[llength $pin]} {
-      lappend arrivals [late_arrival $pin]
-    }
-  }
-  return [mean $arrivals]
-}
-
-# List the nets of the register tree whose driver's arrival lies in a window
-# Branch cells of the partitions and RAMs are left out.
-proc clock_nets_between {low high} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {_clock_(tap|driver|delay)$} [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/Y]
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk] < 0} {
-      continue
-    }
-    set arrival [late_arrival $pin]
-    if {$arrival >= $low && $arrival <= $high} {
-      lappend found [list [[$output getNet] getName] $arrival]
-    }
-  }
-  return $found
-}
-
-# Move late gated branches to an earlier net of the tree
-# The tree builder balances the branches behind clock gates coarsely. The action word's gate drives 64
-# registers spread around the channel crossing, and once the taps loaded the tree its branch came 50 ps
-# after the mean of the top's registers, which set the skew across the hierarchy. Routing slows a gated
-# branch by about 20 ps more than the estimate here, so a gate whose registers arrive more than 5 ps after
-# that mean takes its clock from the net of the tree, up to 60 ps earlier than its own, that brings them
-# nearest the mean.
-proc balance_gates {round} {
-  set block [ord::get_db_block]
-  set register_aim [mean [lmap pin [core_register_pins] { late_arrival $pin }]]
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    set clock_term [$inst findITerm CLK]
-    if {$gated eq "NULL" || [$clock_term getNet] eq "NULL"} {
-      continue
-    }
-    set sinks [tree_sinks $gated]
-    if {![llength $sinks]} {
-      continue
-    }
-    set late [expr {[gate_mean $sinks] - $register_aim}]
-    if {$late <= 5.0} {
-      continue
-    }
-    set below [subtree_nets $gated]
-    set original [[$clock_term getNet] getName]
-    set best [list $original $late]
-    unset_dont_touch [get_cells [$inst getName]]
-    set target [expr {[late_arrival [get_pins [$inst getName]/CLK]] - $late}]
-    foreach candidate [clock_nets_between [expr {$target - 60.0}] [expr {$target + 5.0}]] {
-      set net [lindex $candidate 0]
-      if {$net in $below} {
-        continue
-      }
-      $clock_term disconnect
-      $clock_term connect [$block findNet $net]
-      estimate_parasitics -placement
-      set offset [expr {[gate_mean $sinks] - $register_aim}]
-      if {abs($offset) < abs([lindex $best 1])} {
-        set best [list $net $offset]
-      }
-    }
-    $clock_term disconnect
-    $clock_term connect [$block findNet [lindex $best 0]]
-    set_dont_touch [get_cells [$inst getName]]
-    estimate_parasitics -placement
-    puts [format "Clock gate: round %d, %s moved from %s to %s, its %d registers from %+.1f to %+.1f ps against the mean" \
-      $round [$inst getName] $original [lindex $best 0] [llength $sinks] $late [lindex $best 1]]
-  }
-}
 
 # Keep the tree as built
 # Timing repair would otherwise swap the tree's buffers to slower flavours and move every register
@@ -451,17 +305,17 @@ lassign [unit_insertion] insertion source
 puts [format "Clock report: partition clock delay %.1f ps from %s" $insertion $source]
 hang_round 1 $branches $ram_drivers $insertion
 hang_round 2 $branches $ram_drivers $insertion
-balance_gates 2
+balance_gates 2 placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 hang_round 3 $branches $ram_drivers $insertion
-balance_gates 3
+balance_gates 3 placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 hang_round 4 $branches $ram_drivers $insertion
-balance_gates 4
+balance_gates 4 placement
 set branch_cells [concat {*}[lmap {name branch} $branches { lindex $branch 3 }]]
 unset_dont_touch [lmap inst $branch_cells { $inst getName }]
 detailed_placement

@@ -30,10 +30,12 @@ proc extract_and_count {stage} {
 }
 set before [extract_and_count "before"]
 
-# Repair only if something fails, or hold is within its margin
-# Sign-off read hold 3.4 ps lower than this extraction on one macro input (run 112), so hold under the
-# repair's 5 ps margin counts as failing here.
-set failing [expr {[dict get $before setup] < 0 || [dict get $before hold] < 5.0 ||
+# Repair only if something fails, or is within its margin
+# Sign-off's extraction read hold up to 4.9 ps lower and setup up to 2.1 ps lower than the flow's (run
+# 030), so hold under 7 ps and setup under 5 ps count as failing here, as the specification derives.
+set hold_margin 7.0
+set setup_margin 5.0
+set failing [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin ||
                    [dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]}]
 if {$failing} {
 
@@ -49,7 +51,7 @@ if {$failing} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -setup_margin 0 -hold_margin 5
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
