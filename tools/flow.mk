@@ -112,12 +112,20 @@ $(UNIT_PLACED_DEF) $(UNIT_PLACED_NETLIST) &: $(UNIT_BUILD)/stamps/placed
 # supplies; then report its timing
 $(eval $(call stamp,$(UNIT_BUILD)/stamps/checks,$(UNIT_RESULTS)/3_place.odb constraints/salu_unit.func.sdc flow/salu_unit/place_checks.tcl,))
 
+unit_place_checks = $(UNIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/salu_unit/place_checks.tcl RUN_LOG_NAME_STEM=3_checks
+
 $(UNIT_BUILD)/placed/checks.pass: $(UNIT_BUILD)/stamps/checks
 	@echo "Checking the placed salu_unit"
 	@mkdir -p $(@D)
 	rm -f $@
-	$(UNIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/salu_unit/place_checks.tcl RUN_LOG_NAME_STEM=3_checks
+	$(unit_place_checks)
 	touch $@
+
+# The same checks on the placed database as it stands, with no stage redone
+.PHONY: unit-place-checks
+unit-place-checks:
+	@echo "Checking the placed salu_unit"
+	$(unit_place_checks)
 
 .PHONY: unit-floorplan unit-place
 unit-floorplan: $(UNIT_RESULTS)/2_floorplan.odb
@@ -161,9 +169,12 @@ unit-synth-equivalence: $(UNIT_EQUIVALENCE)/synthesized/pass
 unit-equivalence: $(UNIT_EQUIVALENCE)/placed/pass
 
 # Floorplan and scan targets on the placed partition
+# UNIT_CHECK_PLACED_DEF names another DEF to check.
+UNIT_CHECK_PLACED_DEF ?= $(UNIT_PLACED_DEF)
+
 .PHONY: unit-check-floorplan
-unit-check-floorplan: $(UNIT_PLACED_DEF)
-	CHECK_DEF=$(UNIT_PLACED_DEF) CHECK_CONFIG=flow/salu_unit/config.mk FLOW_HOME=$(FLOW_HOME) \
+unit-check-floorplan: $(UNIT_CHECK_PLACED_DEF)
+	CHECK_DEF=$(UNIT_CHECK_PLACED_DEF) CHECK_CONFIG=flow/salu_unit/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init flow/check_floorplan.tcl
 
 # Early sign-off on the placed partition

@@ -8,6 +8,13 @@ SALU_CPUS ?= 3-5
 SALU_THREADS ?= 3
 SALU_PIN = taskset -c $(SALU_CPUS)
 
+# Repairs of the layout tool
+# Its design repair also buffers every net that runs into or over a partition against crosstalk
+# (RSZ-9970, RSZ-9972), which no limit of this design asks for: 11,864 buffers after global routing in run
+# 012 and about 6,500 cells at placement. The noise cures are switched off at the floorplan, so
+# only slew, capacitance, fanout, setup and hold add buffers. The partition's runs show none of them.
+export PRE_FLOORPLAN_TCL = $(SALU_ROOT)/tools/top_settings.tcl
+
 salu_config = $(SALU_ROOT)/flow/salu/config.mk
 salu_results = $(SALU_BUILD)/flow/results/asap7/salu/base
 salu_reports = $(SALU_BUILD)/flow/reports/asap7/salu/base
@@ -69,7 +76,9 @@ salu-place-report:
 
 # Static IR estimate of the routed top
 # It reads the powers of the top's sign-off run and adds the macros' assumed power and each partition's
-# own run, so both runs must exist. Each input can be named on the command line.
+# own run, so both runs must exist. Each input can be named on the command line. The powers are kept
+# with the estimate, so that it can run again in a copy of the build whose sign-off run folder holds
+# only its report.
 IR_ESTIMATE_DB ?= $(SALU_BUILD)/final/salu.odb
 IR_ESTIMATE_POWERS ?= $(SALU_ROOT)/build/signoff/salu/power/instances.tsv
 IR_ESTIMATE_UNIT_REPORT ?= $(SALU_ROOT)/build/signoff/salu_unit/report.json
@@ -79,12 +88,13 @@ salu_ir = $(SALU_BUILD)/ir
 .PHONY: salu-ir-estimate
 salu-ir-estimate:
 	@mkdir -p $(salu_ir)
+	cmp -s $(IR_ESTIMATE_POWERS) $(salu_ir)/powers.tsv || cp $(IR_ESTIMATE_POWERS) $(salu_ir)/powers.tsv
 	python3 $(SALU_ROOT)/flow/salu/bump_feeds.py --csv $(salu_ir)/feeds.csv
 	@macros=$$(python3 -c "import json, tomllib; \
 	  limits = tomllib.load(open('$(SALU_ROOT)/signoff/salu.limits.toml', 'rb'))['power']['macro_mw']; \
 	  unit = json.load(open('$(IR_ESTIMATE_UNIT_REPORT)'))['figures']['power_mw']; \
 	  print(' '.join(f'{name} {value}' for name, value in {**limits, 'salu_unit': unit}.items()))") || exit 1; \
-	cd $(salu_ir) && IR_DB=$(IR_ESTIMATE_DB) IR_POWERS=$(IR_ESTIMATE_POWERS) IR_FEEDS=$(salu_ir)/feeds.csv \
+	cd $(salu_ir) && IR_DB=$(IR_ESTIMATE_DB) IR_POWERS=$(salu_ir)/powers.tsv IR_FEEDS=$(salu_ir)/feeds.csv \
 	  IR_MACRO_MW="$$macros" IR_LIMIT_PCT=$(IR_ESTIMATE_LIMIT) IR_VOLTS=0.7 \
 	  $(SALU_PIN) laypnr -threads $(SALU_THREADS) -exit $(SALU_ROOT)/flow/salu/ir_estimate.tcl > $(salu_ir)/estimate.log 2>&1; \
 	  status=$$?; grep '^IR estimate' $(salu_ir)/estimate.log || tail -5 $(salu_ir)/estimate.log; exit $$status

@@ -8,7 +8,6 @@ salu_eco_results = $(SALU_BUILD)/flow/results/asap7/salu/eco
 salu_eco_reports = $(SALU_BUILD)/flow/reports/asap7/salu/eco
 salu_eco_logs = $(SALU_BUILD)/flow/logs/asap7/salu/eco
 salu_final = $(SALU_BUILD)/final
-salu_pictures = $(SALU_BUILD)/pictures
 unit_final = $(SALU_ROOT)/build/salu_unit/final
 unit_views = $(SALU_ROOT)/build/salu_unit/views
 
@@ -86,17 +85,26 @@ salu-assemble:
 	TOP_GDS=$(salu_final)/salu_top.gds UNIT_GDS=$(unit_final)/salu_unit.gds ASSEMBLED_GDS=$(salu_final)/salu.gds \
 	  $(SALU_PIN) $(PYTHON_EXE) $(SALU_ROOT)/flow/salu/assemble.py
 
-# Pictures of the routed top and of the assembled layout
+# Picture of the routed top
+# Only the wires of M1 to M7 are drawn, which leaves out the M8 and M9 mesh, the bump pads and every via.
+# SALU_PICTURE_DEF and SALU_PICTURE_UNIT_LEF name another layout to draw, SALU_PICTURES another folder.
+SALU_PICTURE_DEF ?= $(salu_final)/salu.def
+SALU_PICTURE_UNIT_LEF ?= $(firstword $(wildcard $(unit_views)/salu_unit.lef) $(SALU_BUILD)/abstract/salu_unit_estimate.lef)
+SALU_PICTURES ?= $(SALU_BUILD)/pictures
+salu_picture_env = PICTURE_DEF=$(SALU_PICTURE_DEF) PICTURE_MARKS=$(SALU_PICTURES)/salu_top.marks \
+  PICTURE_LEFS="$(salu_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(salu_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(salu_platform)/lef/fakeram_256x64.lef $(SALU_PICTURE_UNIT_LEF)"
+
 .PHONY: salu-pictures
 salu-pictures:
-	@mkdir -p $(salu_pictures)
-	PICTURE_DEF=$(salu_final)/salu.def PICTURE_PNG=$(salu_pictures)/routed.png PICTURE_NO_SUPPLY=1 \
-	  UNIT_LEF=$(firstword $(wildcard $(unit_views)/salu_unit.lef) $(SALU_BUILD)/abstract/salu_unit_estimate.lef) \
-	  QT_QPA_PLATFORM=offscreen $(SALU_PIN) openroad -no_splash -exit $(SALU_ROOT)/flow/salu/picture.tcl \
-	  > $(salu_pictures)/routed.log 2>&1 || { tail -20 $(salu_pictures)/routed.log; exit 1; }
-	PICTURE_GDS=$(salu_final)/salu.gds PICTURE_PNG=$(salu_pictures)/assembled.png QT_QPA_PLATFORM=offscreen \
-	  $(SALU_PIN) $(PYTHON_EXE) $(SALU_ROOT)/flow/salu/layout_picture.py
-	@echo "Pictures: $(salu_pictures)/routed.png $(salu_pictures)/assembled.png"
+	@mkdir -p $(SALU_PICTURES)
+	$(salu_picture_env) $(SALU_PIN) openroad -no_init -no_splash -exit $(SALU_ROOT)/flow/salu/picture_marks.tcl \
+	  > $(SALU_PICTURES)/salu_top.log 2>&1 || { tail -20 $(SALU_PICTURES)/salu_top.log; exit 1; }
+	$(salu_picture_env) PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=$(SALU_PICTURES)/salu_top.png \
+	  $(SALU_PIN) $(PYTHON_EXE) $(SALU_ROOT)/flow/layout_picture.py >> $(SALU_PICTURES)/salu_top.log 2>&1 \
+	  || { tail -20 $(SALU_PICTURES)/salu_top.log; exit 1; }
+	@grep '^Picture' $(SALU_PICTURES)/salu_top.log
 
 # Flat timing and the clock report over both levels
 # Each mode and corner is read in a session of its own, from both levels' final netlists and parasitics.

@@ -10,7 +10,6 @@ UNIT_ECO_FLOW = $(UNIT_FLOW) FLOW_VARIANT=eco
 UNIT_FINAL := $(UNIT_BUILD)/final
 UNIT_VIEWS := $(UNIT_BUILD)/views
 UNIT_CHECKS := $(UNIT_BUILD)/checks
-UNIT_PICTURES := $(UNIT_BUILD)/pictures
 UNIT_CORNERS := slow fast typical
 
 # Clock tree, register-array taps and the repair after it
@@ -98,20 +97,28 @@ $(UNIT_LEF) $(UNIT_LIBS) &: $(UNIT_ECO_RESULTS)/6_final.gds constraints/salu_uni
 unit-views: $(UNIT_LEF) $(UNIT_LIBS)
 
 # Clock report at SS and FF, one session a corner
-.PHONY: unit-clock-report
-unit-clock-report: $(UNIT_FINAL_DEF)
-	@for corner in slow fast; do \
+unit_clock_report = for corner in slow fast; do \
 	  REPORT_CORNER=$$corner $(UNIT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/salu_unit/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=7_clock_$$corner > /dev/null; status=$$?; \
 	  sed -n '/^Clock report/,$$p' $(UNIT_ECO_LOGS)/7_clock_$$corner.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
+.PHONY: unit-clock-report unit-clock-report-only
+unit-clock-report: $(UNIT_FINAL_DEF)
+	@$(unit_clock_report)
+
+# The same report on the final database as it stands, with no stage redone
+unit-clock-report-only:
+	@$(unit_clock_report)
+
 # Scan shift simulation of the routed netlist
 # The chain order comes from the placed DEF, where the chains were stitched, and the routed netlist
 # must shift a pattern through each chain in that order. Cells are modelled from their Liberty, which
-# leaves out the clock gate, so that has a model of its own. SCAN_NETLIST names another netlist to test.
+# leaves out the clock gate, so that has a model of its own. SCAN_NETLIST names another netlist to test,
+# and UNIT_SCAN_DEF another placed DEF to take the order from.
 SCAN_NETLIST ?= $(UNIT_FINAL_NETLIST)
+UNIT_SCAN_DEF ?= $(UNIT_PLACED_DEF)
 UNIT_SCAN := $(UNIT_CHECKS)/scan
 TT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
@@ -121,9 +128,9 @@ $(UNIT_SCAN)/cells.v:
 	yosys -q -p "$(foreach lib,$(TT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(UNIT_SCAN)/cells.log 2>&1 || { tail -20 $(UNIT_SCAN)/cells.log; exit 1; }
 
-$(UNIT_SCAN)/chains.svh: $(UNIT_PLACED_DEF) flow/salu_unit/scan_order.tcl
+$(UNIT_SCAN)/chains.svh: $(UNIT_SCAN_DEF) flow/salu_unit/scan_order.tcl
 	@mkdir -p $(@D)
-	SCAN_DEF=$(UNIT_PLACED_DEF) SCAN_ORDER=$@ FLOW_HOME=$(FLOW_HOME) \
+	SCAN_DEF=$(UNIT_SCAN_DEF) SCAN_ORDER=$@ FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -no_splash flow/salu_unit/scan_order.tcl > $(UNIT_SCAN)/order.log 2>&1 \
 	  || { tail -20 $(UNIT_SCAN)/order.log; exit 1; }
 	@grep '^Scan order' $(UNIT_SCAN)/order.log
@@ -138,13 +145,22 @@ unit-scan-shift: $(UNIT_SCAN)/chains.svh $(UNIT_SCAN)/cells.v $(SCAN_NETLIST)
 	  grep -q '^SCAN PASS' $(UNIT_SCAN)/shift.log && exit $$status || { tail -5 $(UNIT_SCAN)/shift.log; exit 1; }
 
 # Picture of the routed partition
+# UNIT_PICTURE_DEF names another layout to draw, and UNIT_PICTURES another folder.
+UNIT_PICTURE_DEF ?= $(UNIT_FINAL_DEF)
+UNIT_PICTURES ?= $(UNIT_BUILD)/pictures
+unit_picture_env = PICTURE_DEF=$(UNIT_PICTURE_DEF) PICTURE_MARKS=$(UNIT_PICTURES)/salu_unit.marks \
+  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef"
+
 .PHONY: unit-picture
-unit-picture: $(UNIT_FINAL_DEF)
+unit-picture: $(UNIT_PICTURE_DEF)
 	@mkdir -p $(UNIT_PICTURES)
-	PICTURE_DEF=$(UNIT_FINAL_DEF) PICTURE_PNG=$(UNIT_PICTURES)/routed.png FLOW_HOME=$(FLOW_HOME) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/salu_unit/picture.tcl > $(UNIT_PICTURES)/routed.log 2>&1 \
-	  || { tail -20 $(UNIT_PICTURES)/routed.log; exit 1; }
-	@grep "^Picture" $(UNIT_PICTURES)/routed.log
+	$(unit_picture_env) openroad -no_init -no_splash -exit flow/salu_unit/picture_marks.tcl \
+	  > $(UNIT_PICTURES)/salu_unit.log 2>&1 || { tail -20 $(UNIT_PICTURES)/salu_unit.log; exit 1; }
+	$(unit_picture_env) PICTURE_LAYERS="M1 M2 M3 M4 M5" PICTURE_PNG=$(UNIT_PICTURES)/salu_unit.png \
+	  $(PYTHON_EXE) flow/layout_picture.py >> $(UNIT_PICTURES)/salu_unit.log 2>&1 \
+	  || { tail -20 $(UNIT_PICTURES)/salu_unit.log; exit 1; }
+	@grep '^Picture' $(UNIT_PICTURES)/salu_unit.log
 
 # Whole sign-off of the partition
 .PHONY: unit-signoff
