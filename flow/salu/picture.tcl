@@ -1,4 +1,4 @@
-# Picture of the top
+# Picture of the placed top
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -7,11 +7,5 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $::env(UNIT_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Drop the supply grid in this session when asked, so the signal wires show
-if {[info exists ::env(PICTURE_NO_SUPPLY)]} {
-  foreach supply {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $supply] getSWires] { odb::dbSWire_destroy $swire }
-  }
-}
 save_image -width 2000 $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"
