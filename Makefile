@@ -11,17 +11,22 @@ $(shell mkdir -p build)
 include tools/flow.mk
 include tools/unit_backend.mk
 include tools/salu_top.mk
+include tools/handoff.mk
+include tools/compare.mk
 
 .PHONY: help
 help:
-	@echo "make test        what CI runs: function checks, the partition through placement, early sign-off"
+	@echo "make test        what CI runs: function checks, pin monitors, the partition through placement, early sign-off"
 	@echo "make function    sign-off lock, design, bench, coverage and mutants at both levels"
 	@echo "make unit-ci     partition: synthesis, floorplan, placement, checks, equivalence"
 	@echo "make unit-final  partition: clock tree, routing, ECO, GDS (unit-views, unit-signoff after it)"
 	@echo "make early       early sign-off of both levels' constraints"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make xprop       four-state start simulation"
+	@echo "make monitors    testbench runs with the pin monitors bound into the RTL"
 	@echo "make signoff     every level to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
+	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -55,15 +60,20 @@ model:
 xprop:
 	tools/xprop.sh
 
+# Testbench runs with the pin monitors
+.PHONY: monitors
+monitors:
+	tools/monitors.sh
+
 # What CI runs
 .PHONY: test
-test: function unit-ci early
+test: function monitors unit-ci early
 
 # Every level from the RTL to GDS, then the sign-off command and the project's own checks
 # The partition comes first: the top is built on its views and its sign-off reads the partition's run.
 # Every step runs even when an earlier check fails, and the failing steps are listed at the end. The
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
-SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-scan-shift xprop \
+SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-scan-shift xprop monitors \
   salu-backend salu-final-check salu-flat-timing salu-clock-report salu-scan-shift salu-signoff salu-ir-estimate
 SIGNOFF_TOP_CPUS ?= 0-7
 

@@ -59,6 +59,10 @@ Stateful unit
 
 The register array holds 512 words of 64 bits in four 128x64 two-port
 macros, banked by ``index[1:0]``. Each word has a low half and a high half.
+A bank's read enable is asserted only for edge 4 of a packet or of a
+control-plane array access, read or write, that addresses that bank. A
+control-plane write reads its word because it is a half write, done as a
+read-modify-write.
 
 The instruction store has ``SLOT_COUNT`` slots of three 32-bit words. The
 condition word holds two compares, the result select and a 4-entry predicate
@@ -193,6 +197,9 @@ At most one access is in the core side at a time.
   it at edge 2, so a write commits at edge 2 and a read at edge 3, when its
   data is registered.
 
+A control-plane read never writes the array. A word is written only at edge
+7 of a packet that uses the unit or of a control-plane array write.
+
 Free-slot rule
 --------------
 
@@ -229,6 +236,12 @@ The action RAM macro has no write mask. A write of ``ACTION[w].LO``
 therefore goes to a staging register and completes at once, without a RAM
 access. A write of ``ACTION[w].HI`` writes the new high half with the staged
 low half to word w. You write an action word as ``.LO`` followed by ``.HI``.
+
+The action word register that feeds the units is clocked through a clock
+gate. While ``test_mode`` is low, the gate opens only for the edges that
+load the word, which are edge 3 of a packet that uses a unit and edge 3 of
+a control-plane read of the RAM. It stays closed after a RAM write, because
+the macro's output is then undefined.
 
 Configuration and the slot-enable rule
 --------------------------------------

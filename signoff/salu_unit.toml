@@ -79,3 +79,65 @@ max = 4122.92
 # Power of the sustained workload, which gives the activity of the register arrays too
 [power]
 workload = "test=workload"
+
+# Own checks of the partition, each planted with its bad input from tests/cases
+[[fault]]
+name = "placed_checks_result_ports"
+patch = "tests/cases/unit_result_ports.patch"
+command = "make unit-place-checks"
+says = "constraint query matches nothing: get_ports result_*"
+needs = ["build/salu_unit/flow/results/asap7/salu_unit/base/3_place.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_check_pin_moved"
+build = "python3 tests/cases/move_pin.py build/salu_unit/placed/salu_unit.def res_valid"
+command = "make unit-check-floorplan UNIT_CHECK_PLACED_DEF=build/salu_unit/placed/salu_unit.def"
+says = "res_valid on west M4, planned east M4"
+needs = ["build/salu_unit/placed/salu_unit.def"]
+release = true
+
+[[fault]]
+name = "final_check_slvt"
+build = "python3 tests/cases/swap_to_slvt.py build/salu_unit/final/salu_unit.def"
+command = "make unit-final-check UNIT_CHECK_DEF=build/salu_unit/final/salu_unit.def"
+says = "Final check: SLVT share FAIL"
+needs = ["build/salu_unit/final/salu_unit.def"]
+release = true
+
+[[fault]]
+name = "clock_report_loaded_root"
+build = "python3 tests/cases/load_clock_net.py build/salu_unit/flow/results/asap7/salu_unit/eco/6_final.spef clknet_0_clk 1.5"
+command = "make unit-clock-report-only"
+says = "FAIL: flops: insertion"
+needs = ["build/salu_unit/flow/results/asap7/salu_unit/eco/6_final.odb", "build/salu_unit/flow/results/asap7/salu_unit/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name = "scan_shift_cut"
+build = "python3 tests/cases/cut_scan_link.py build/salu_unit/final/salu_unit.v 300"
+command = "make unit-scan-shift UNIT_SCAN_DEF=build/salu_unit/placed/salu_unit.def SCAN_NETLIST=build/salu_unit/final/salu_unit.v"
+says = "SCAN FAIL"
+needs = ["build/salu_unit/placed/salu_unit.def", "build/salu_unit/final/salu_unit.v"]
+release = true
+
+[[fault]]
+name = "monitors_bank_read_stuck"
+patch = "tests/cases/bank_read_stuck.patch"
+command = "make monitors"
+says = "MONITORS FAIL"
+release = true
+
+[[fault]]
+name = "monitors_read_writes_back"
+patch = "tests/cases/read_writes_back.patch"
+command = "make monitors"
+says = "MONITORS FAIL"
+release = true
+
+[[fault]]
+name = "monitors_store_reads_array"
+patch = "tests/cases/store_reads_array.patch"
+command = "make monitors"
+says = "MONITORS FAIL"
+release = true

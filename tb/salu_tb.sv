@@ -1,11 +1,32 @@
 // Surat-SALU testbench
 `timescale 1ns / 1ps
 
+// Pin activity that the traffic explains, for the pin monitors
+package salu_pins_pkg;
+
+  import salu_pkg::UNIT_COUNT;
+
+  localparam int BANKS = 4;
+
+  // Set at each falling clk edge for the rising edge that follows
+  bit             armed = 1'b0;
+  bit [BANKS-1:0] read_explained [UNIT_COUNT];
+  bit [BANKS-1:0] write_explained [UNIT_COUNT];
+  bit             load_explained = 1'b0;
+
+  // Reads, writes and loads that the control-plane transfer in progress may add
+  int read_allowance [UNIT_COUNT][BANKS];
+  int write_allowance [UNIT_COUNT][BANKS];
+  int load_allowance = 0;
+
+endpackage
+
 module salu_tb;
 
   import salu_pkg::SLOT_COUNT;
   import salu_pkg::SCAN_CHAINS;
   import salu_model_pkg::*;
+  import salu_pins_pkg::*;
 
   typedef enum int {
     TRAFFIC_IDLE,
@@ -237,6 +258,17 @@ module salu_tb;
   bit [63:0] watch_values [$];
   int        window_reads = 0;
   int        window_changes = 0;
+
+  // Array reads and writes and action-word loads that the packets explain, by edge
+  bit [3:0] read_plan [16][UNITS];
+  bit [3:0] write_plan [16][UNITS];
+  bit       load_plan [16];
+  bit       pins_armed = 1'b0;
+  int       first_reset_edges = 0;
+
+  // packets served by each slot, from the results seen
+  int served [UNITS][16];
+  int expected_slot [16][UNITS];
 
   // figures
   longint probe_edge = -1;
@@ -512,6 +544,15 @@ module salu_tb;
       model.undo(changes[int'(k % 16)]);
     for (int i = 0; i < 16; i++)
       changes[i].wrote = 4'b0;
+
+    // Drop the array reads and writes planned after the first reset edge, because the reset clears the edge-3
+    // valids and the update stage.
+    for (k = first_edge + 1; k <= first_edge + 6; k++) begin
+      for (int u = 0; u < UNITS; u++) begin
+        read_plan[int'(k % 16)][u] = 4'b0;
+        write_plan[int'(k % 16)][u] = 4'b0;
+      end
+    end
   endfunction
 
   function automatic void check_outputs(longint edge_number);
@@ -525,7 +566,24 @@ module salu_tb;
         fail($sformatf("edge %0d unit %0d: res_valid/res_pred/res_data expected %b/%b/%08h, seen %b/%b/%08h",
                        edge_number, u, want.valid[u], want.pred[u], want.data[32 * u +: 32], res_valid[u],
                        res_pred[u], res_data[32 * u +: 32]));
+      else if (want.valid[u])
+        served[u][expected_slot[int'(edge_number % 16)][u]]++;
     end
+  endfunction
+
+  // Publish what the traffic explains at the coming edge, and free its plan entry
+  function automatic void publish_pins(longint edge_number);
+    int entry;
+    entry = int'(edge_number % 16);
+    armed = pins_armed;
+    for (int u = 0; u < UNITS; u++) begin
+      read_explained[u] = read_plan[entry][u];
+      write_explained[u] = write_plan[entry][u];
+      read_plan[entry][u] = 4'b0;
+      write_plan[entry][u] = 4'b0;
+    end
+    load_explained = load_plan[entry];
+    load_plan[entry] = 1'b0;
   endfunction
 
   function automatic void count_figures(longint edge_number);
@@ -564,6 +622,11 @@ module salu_tb;
     if (in_reset) begin
       if (!core_was_in_reset)
         on_core_reset(edge_next);
+      // The state before the first core reset is unknown, so the pins are judged from its fifth edge on.
+      if (!pins_armed) begin
+        first_reset_edges++;
+        pins_armed = first_reset_edges > 4;
+      end
       for (int k = 0; k < 7; k++)
         expected[int'((edge_next + k) % 16)] = '0;
       checking = 1'b1;
@@ -611,6 +674,14 @@ module salu_tb;
     end else begin
       expected[int'((edge_next + 7) % 16)] = model.packet(p, change);
       changes[int'(edge_next % 16)] = change;
+      load_plan[int'((edge_next + 2) % 16)] = expected[int'((edge_next + 7) % 16)].valid != 4'b0;
+      for (int u = 0; u < UNITS; u++) begin
+        expected_slot[int'((edge_next + 7) % 16)][u] = model.unit_slot(p, u);
+        if (change.wrote[u]) begin
+          read_plan[int'((edge_next + 3) % 16)][u][change.index[u][1:0]] = 1'b1;
+          write_plan[int'((edge_next + 6) % 16)][u][change.index[u][1:0]] = 1'b1;
+        end
+      end
       if (p.valid)
         packets_sent++;
       if (probe)
@@ -628,6 +699,8 @@ module salu_tb;
       if (watch_active && change.wrote[watch_unit] && int'(change.index[watch_unit]) == watch_word)
         watch_values.push_back(model.array[watch_unit][watch_word]);
     end
+
+    publish_pins(edge_next);
   endfunction
 
   always @(negedge clk) begin
@@ -705,6 +778,7 @@ module salu_tb;
       apb_wait_cycles = 0;
       apb_busy = 1'b1;
       apb_accesses++;
+      allow_pins();
       phase = PHASE_START;
       if (immediate)
         drive_setup();
@@ -732,6 +806,34 @@ module salu_tb;
       pwrite = 1'b0;
       apb_busy = 1'b0;
       phase = PHASE_IDLE;
+      if (!apb_aborted)
+        clear_pin_allowances();
+    endfunction
+
+    // An array access may read its bank once, and a write may also write it once. An action read may load
+    // the action word once.
+    function void allow_pins();
+      target_t t;
+      t = model.decode(address);
+      if (t.space == SPACE_ARRAY) begin
+        read_allowance[t.unit][t.word % BANKS]++;
+        if (write)
+          write_allowance[t.unit][t.word % BANKS]++;
+      end else if (t.space == SPACE_ACTION && !write) begin
+        load_allowance++;
+      end
+    endfunction
+
+    // A transfer that ended normally leaves no access in the core side, the one cut by an APB reset included,
+    // so nothing more may use the pins.
+    function void clear_pin_allowances();
+      for (int u = 0; u < UNITS; u++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          read_allowance[u][b] = 0;
+          write_allowance[u][b] = 0;
+        end
+      end
+      load_allowance = 0;
     endfunction
 
     // at a rising pclk edge
@@ -2310,6 +2412,52 @@ module salu_tb;
     end
   endtask
 
+  // Packets whose select is SLOT_COUNT or above leave every unit idle. Every slot counts on one word per unit
+  // meanwhile, so a select that reached any slot would change the word or return a result.
+  task automatic idle_selects();
+    bit [3:0][8:0] words;
+    packet_t       p;
+    note($sformatf("packets on selects %0d to 15, with every slot counting on one word", SLOT_COUNT));
+    for (int u = 0; u < UNITS; u++) begin
+      words[u] = 9'(rng.below(WORDS));
+      for (int s = 0; s < SLOT_COUNT; s++)
+        configure_index_slot(u, s, cond_word(SRC_A, SRC_A, CMP_EQ, SRC_ZERO, SRC_ZERO, CMP_FALSE, RESULT_NEW_LO,
+                                             4'hF),
+                             update_word(update_field(OP_ADD, OPERAND_IMM_LO, 4'hF), 16'h0),
+                             update_word(update_field(OP_XOR, OPERAND_IMM_HI, 4'hF), 16'h0));
+    end
+    for (int s = SLOT_COUNT; s < 16; s++) begin
+      repeat (4) begin
+        p = stimulus.index_packet(4'hF, 16'h0, words, stimulus.pick_action_word());
+        p.slots = {4{4'(s)}};
+        push_packet(p);
+      end
+    end
+    drain();
+    for (int u = 0; u < UNITS; u++)
+      read_array_check(u, int'(words[u]));
+
+    note("the same words through the last slot of every unit");
+    push_packet(stimulus.index_packet(4'hF, {4{4'(SLOT_COUNT - 1)}}, words, stimulus.pick_action_word()));
+    drain();
+    for (int u = 0; u < UNITS; u++)
+      read_array_check(u, int'(words[u]));
+  endtask
+
+  // Fail the run if a slot of a unit served no packet
+  function automatic void check_slots_served();
+    string counts;
+    for (int u = 0; u < UNITS; u++) begin
+      counts = "";
+      for (int s = 0; s < SLOT_COUNT; s++) begin
+        counts = {counts, $sformatf(" %0d", served[u][s])};
+        if (served[u][s] == 0)
+          fail($sformatf("slot %0d of unit %0d served no packet", s, u));
+      end
+      note($sformatf("unit %0d, packets served by slots 0 to %0d:%s", u, SLOT_COUNT - 1, counts));
+    end
+  endfunction
+
   function automatic void add_configuration(ref bit [15:0] addresses [$]);
     for (int u = 0; u < UNITS; u++) begin
       addresses.push_back(address_seed(u));
@@ -2397,6 +2545,9 @@ module salu_tb;
     fill_memory();
     fill_action_pool(8);
     slot_lookup();
+    if (SLOT_COUNT < 16)
+      idle_selects();
+    check_slots_served();
     add_configuration(addresses);
     register_walk(addresses);
     reset_clears_configuration(addresses);
