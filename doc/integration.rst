@@ -1,0 +1,668 @@
+======================
+Surat-SALU integration
+======================
+
+Surat-SALU is the stateful ALU stage of the switch's match-action pipeline,
+and the chip places it 48 times, in four pipes of twelve. You integrate it as
+one hard block, the stage ``salu``. The stage contains its clock tree, its
+supply mesh on M8 and M9, two action RAMs and four copies of the hardened
+partition ``salu_unit``. What the stage does at its ports is given in
+*Surat-SALU interface*, and how it works in *Surat-SALU specification*.
+
+Each figure that depends on the layout names the run that produced it.
+These runs are the signed-off layouts with ``SLOT_COUNT`` = 8: run 114 for
+the partition, run 018 for the stage, and run 019, which rebuilt both from a
+clean checkout and gave the same layouts. Power and IR drop are estimates, for
+the reasons given under "Power".
+
+
+Hand-off views
+==============
+
+You build the views in two steps from a clean checkout. ``make signoff``
+takes both levels from the RTL to GDS and runs the sign-off command and the
+project's own checks on them. It took about 41 minutes in run 019. ``make
+handoff`` then writes the views from the final databases into
+``build/handoff/`` and runs no layout step again.
+
+.. list-table:: Views in ``build/handoff/``
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - View
+     - Partition ``salu_unit``
+     - Stage ``salu``
+   * - GDS
+     - the partition
+     - the top alone, and the assembled stage with its four partitions
+   * - LEF abstract
+     - the partition
+     - the whole stage
+   * - Liberty
+     - SS, TT and FF
+     - the whole stage at SS, TT and FF
+   * - Verilog netlist
+     - the partition
+     - hierarchical, the top with the partition module
+   * - SPEF
+     - each extraction corner
+     - the top at each extraction corner, beside the partition's
+   * - SDC
+     - ``func`` and ``shift``, with the partition budgets
+     - ``func`` and ``shift``
+
+A clock report of both levels at SS and FF in ``func`` comes with them. It
+gives the insertion delay from the stage's ``clk`` port to each partition's
+registers and to the clock pins of each of the 18 memories, and the skew
+across the hierarchy.
+
+The manifest ``build/handoff/MANIFEST`` lists each view with its corner or
+mode, the run and the commit it comes from, and whether the working tree had
+changes. Take views only from a manifest that names a clean commit.
+
+The kit has one set of RC rules for all corners, so the SPEF files carry the
+same wires at SS and FF (53.32 pF of wire capacitance at both, run 018). The
+kit's memories have no layout, so the assembled GDS holds the two
+``fakeram_256x64`` and sixteen ``fakeregfile_128x64`` instances as empty
+cells (run 018). The chip's stream must fill them with the layouts of the
+memories that the chip uses.
+
+For chip timing you can use the stage's Liberty, or time the hierarchical
+netlist flat with the SPEF of both levels (the partition's read under each
+of ``u_unit0`` to ``u_unit3``). The project's flat timing takes the second
+way, and in run 018 it met setup at SS with +32.9 ps and hold at FF with
++10.8 ps.
+
+
+Outline and pins
+================
+
+The stage is 232.2 x 116.1 um (26,958 um2), with its core 1.08 um inside each
+edge (run 018). The partitions form a 2 x 2 grid between a west band of
+60.07 um and an east band of 13.49 um, with a column channel of 7.97 um and a
+row channel of 9.67 um (run 018). The west band holds the header registers,
+the crossbars and hashes, the action RAMs at its north end and the APB slave
+at its south end. The east band holds the output registers.
+
+.. list-table:: Macros of the stage (run 018)
+   :header-rows: 1
+   :widths: 36 22 24 18
+
+   * - Instance
+     - Master
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_unit0``
+     - ``salu_unit``
+     - 61.152, 62.880
+     - R0
+   * - ``u_unit1``
+     - ``salu_unit``
+     - 61.152, 1.098
+     - MX
+   * - ``u_unit2``
+     - ``salu_unit``
+     - 143.376, 62.880
+     - R0
+   * - ``u_unit3``
+     - ``salu_unit``
+     - 143.376, 1.098
+     - MX
+   * - ``u_action.g_bank[0].u_ram.u_macro``
+     - ``fakeram_256x64``
+     - 1.080, 73.008
+     - MY
+   * - ``u_action.g_bank[1].u_ram.u_macro``
+     - ``fakeram_256x64``
+     - 29.800, 73.008
+     - R0
+
+The stage routes signals on M1 to M7 over its whole area, and M8 and M9 carry
+its supply mesh, so no layer over the stage is free for the chip's signals.
+Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
+0.024 x 0.084 um on M5 on the north and south edges.
+
+.. list-table:: Pins of ``salu`` by group (run 018)
+   :header-rows: 1
+   :widths: 30 8 9 8 45
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``hdr_valid``, ``hdr_data``
+     - 513
+     - west
+     - M4
+     - y = 2.028 to 51.180, at a pitch of 0.096
+   * - ``match_addr``, ``match_enable``, ``match_slot``
+     - 29
+     - north
+     - M5
+     - x = 18.060 to 27.948, over the channel between the action RAMs
+   * - ``res_valid``, ``res_data``, ``res_pred``
+     - 136
+     - east
+     - M4
+     - y = 5.676 to 93.228
+   * - ``apb_*``
+     - 85
+     - south
+     - M5
+     - x = 2.028 to 58.764
+   * - ``pclk``
+     - 1
+     - south
+     - M5
+     - x = 14.508
+   * - ``presetn``, ``rst_n``
+     - 2
+     - south
+     - M5
+     - x = 20.940 and 25.260
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - south
+     - M5
+     - x = 32.460 and 50.700
+   * - ``scan_in``, ``scan_out``
+     - 30
+     - south
+     - M5
+     - x = 61.068 to 134.988
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x = 139.404, under the column channel
+   * - ``VSS``
+     - 39
+     - whole die
+     - M9
+     - 2 um straps from y = 1.071 to 115.029, centred at x = 2.08 + 6k,
+       k = 0 to 38
+   * - ``VDD``
+     - 38
+     - whole die
+     - M9
+     - 2 um straps from y = 1.071 to 115.029, centred at x = 5.08 + 6k,
+       k = 0 to 37
+
+Only ``clk`` is fixed. The pin placer puts the other pins anywhere within
+their group's region, so the order along an edge is not bit order, and a
+new layout can move any of them. Take the positions from the LEF abstract of
+the run that you integrate, and give the abutting neighbour the same.
+
+Inside, each partition has its packet and control-plane ports on M4 along its
+west edge, its results on M4 along its east edge, and ``clk``, ``rst_n``,
+``scan_en`` and its chains on M5 along its south edge. The south row is
+mirrored about the x axis, so the south edges of both rows face the row
+channel and all four copies keep their inputs on the west.
+
+
+Neighbours
+==========
+
+Each budget below is the time spent outside the stage, and counts
+from the mean clock arrival at the stage's port registers. In ``func`` the
+minimum delay of each budgeted port is 0 ps. The stage was timed with each
+input driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 5 fF, so
+a weaker driver or a heavier load needs the stage timed again.
+
+.. list-table:: What each edge expects
+   :header-rows: 1
+   :widths: 10 24 30 18 18
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Budget outside
+     - Clock
+   * - west
+     - crossbar, abutting
+     - ``hdr_valid``, ``hdr_data``
+     - 355 ps before the pin
+     - ``clk``, edge 1
+   * - north
+     - match tables
+     - ``match_addr``, ``match_enable``, ``match_slot``
+     - 445 ps before the pin
+     - ``clk``, edge 1
+   * - east
+     - result consumer
+     - ``res_valid``, ``res_data``, ``res_pred``
+     - 400 ps after the pin
+     - ``clk``, edge 8
+   * - south
+     - APB master
+     - ``apb_*``
+     - 2.5 ns on each side
+     - ``pclk``
+   * - south
+     - clock, reset and test control
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - see "Clocks", "Resets" and "Test"
+     -
+
+The crossbar neighbour abuts the west edge, and its 513 outputs must land on
+the header pins. The stage registers the header at edge 1 along its west edge,
+so its share of the period is 645 ps less the setup uncertainty. The match
+tables sit farther away to the north and bring 29 signals to a narrow group
+between the action RAMs. The results leave directly from registers in the east
+band. There is no back-pressure in either direction.
+
+
+Clocks
+======
+
+The stage takes ``clk`` at 1,000 ps and ``pclk`` at 5,000 ps (200 MHz),
+asynchronous to each other. In scan shift both run at 10,000 ps (100 MHz).
+
+What the chip's tree must deliver at ``clk``
+--------------------------------------------
+
+The stage was closed with its clock defined at the ``clk`` pin with no
+source latency, driven through a ``BUFx4_ASAP7_75t_L``, and with 27 ps of
+setup and 8 ps of hold uncertainty.
+Jitter at the pin must fit within those figures, and the chip's last buffer
+before the pin must be at least as strong as that cell.
+
+The stage's tree starts at the pin, so the chip's tree must treat the pin as
+a sink with the stage's insertion delay. The port budgets count from the
+mean clock arrival at the stage's port registers. That arrival is 325.6 ps
+after the pin at SS, 237.3 ps at TT and 188.3 ps at FF (run 018). Your tree
+must therefore reach the ``clk`` pin earlier than the neighbours' registers
+by that much. Any arrival difference that remains between a neighbour's
+registers and the stage's port registers comes out of that port's budget
+(for setup) or its 0 ps minimum (for hold).
+
+Insertion delay and skew
+------------------------
+
+.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 018)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - SS, earliest to latest
+     - FF, earliest to latest
+   * - top registers (4,143)
+     - 334.5 to 373.2 ps
+     - 189.8 to 213.9 ps
+   * - action RAMs (2)
+     - 284.7 to 285.4 ps
+     - 169.5 to 170.1 ps
+   * - partition registers, each copy (1,274)
+     - 336.7 to 364.6 ps
+     - 191.2 to 215.0 ps
+   * - register arrays (16)
+     - 321.7 to 326.6 ps
+     - 193.8 to 200.3 ps
+   * - all 9,257 clock sinks
+     - 284.7 to 373.2 ps
+     - 169.5 to 215.0 ps
+
+The limits are 600 ps of insertion delay and 100 ps of skew across the
+hierarchy. Run 018 measured a skew of 88.5 ps at SS and 45.5 ps at FF. Most of
+it is deliberate, because each memory clock pin hangs on an early tap that
+runs ahead of the registers that drive it, to cover the memories' hold. The
+hand-off clock report lists each partition and each memory pin.
+
+The sign-off run 018 gives the port registers a spread of 18.2 ps at SS
+(limit 50 ps) and the clock pins a largest slew of 31.9 ps at TT (limit
+60 ps).
+
+APB and scan clocks
+-------------------
+
+``pclk`` has a small tree in the south of the west band, with a mean arrival
+of 71.8 ps at SS and 42.1 ps at FF at its port registers (run 018). It needs
+no phase relation to ``clk`` and no balancing against it. The two domains meet
+only in the APB bridge, through two-flop synchronizers.
+
+In ``shift`` each port has 30% of the 10,000 ps period on each side, against
+``pclk`` for the APB ports, ``presetn`` and chain 14, and against ``clk`` for
+the rest.
+
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each enters a
+two-flop synchronizer followed by two plain flops in its domain, and the
+logic uses the result as a synchronous reset. You therefore need not
+synchronize either release to its clock. Both clocks must keep running
+during either reset.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 
+     - ``rst_n``
+     - ``presetn``
+   * - Domain
+     - ``clk``, at both levels
+     - ``pclk``, the APB side
+   * - Minimum length
+     - 12 ``clk`` cycles
+     - 4 ``pclk`` cycles
+   * - First reset edge
+     - third ``clk`` edge after the fall (fourth if the pin changes in a
+       setup window)
+     - third ``pclk`` edge after the fall (fourth)
+   * - Logic runs again
+     - fifth ``clk`` edge after the rise (sixth)
+     - fifth ``pclk`` edge after the rise (sixth)
+   * - Clears
+     - pipeline valids, the pending access and its time-out counter, the
+       top's configuration registers with all slot enables, the
+       instruction stores, ``SNAPSHOT`` and the staging register
+     - the APB side's request, held registers and outputs
+   * - Keeps
+     - the register arrays and the action RAM
+     - the core side, except a pending access not yet injected, which is
+       dropped
+   * - At the ports
+     - ``hdr_valid`` is ignored and ``res_valid`` is 0. An APB transfer
+       that starts once the APB side sees the reset ends at once with
+       ``apb_pslverr``
+     - ``apb_pready`` is 0. A transfer cut by the reset is never answered
+
+The APB side sees a core reset through a synchronizer, from at most 20 ns
+after ``rst_n`` falls until at most 20 ns after it rises. What happens to an
+access in each phase of the handshake is given in *Surat-SALU interface*,
+section "Resets at the ports", and the derivation of the minimum lengths in
+*Surat-SALU specification*, section "Resets".
+
+Order of release
+----------------
+
+At power-up you assert both resets while both clocks run. The specification
+sets no order for their release, and either may rise first. The order only
+decides when the first APB transfer is served.
+
+1. Release ``presetn`` and ``rst_n``, each after its minimum length.
+2. Start the first APB transfer at or after the fifth ``pclk`` edge after
+   ``rst_n`` rises. An earlier one can end at once with ``apb_pslverr``.
+3. Initialize the register-array and action words that your slots will use,
+   because the memories are unknown after power-up.
+4. Write each slot's selects, masks and instruction words, and set its
+   enable bit last. Until then each packet leaves all four units idle.
+
+In ``shift``, ``test_mode`` bypasses the synchronizers and the reset pins
+drive the logic directly, timed like the other inputs.
+
+
+Power
+=====
+
+The stage has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
+its M9 straps. M8 carries horizontal and M9 vertical straps, each 2 um wide
+at a 6 um pitch with 1 um spacing, so each layer is two thirds covered. Via
+stacks join them to the partitions' M5 straps and to the grid of the bands.
+M6 and M7 carry no straps, because they are the top's signal layers over the
+partitions.
+
+Feed points
+-----------
+
+The stage expects the chip's bumps at fixed places over it. Each rail has a
+bump every 50 um in x and y, with ``VSS`` half a pitch from ``VDD`` in both,
+so the two rails form a checkerboard centred on the die. Each bump lands on a
+12 um pad that joins the M9 straps of its rail under it. The sign-off feeds
+each rail at these pads and nowhere else.
+
+.. list-table:: Bump centres over the stage (run 018)
+   :header-rows: 1
+   :widths: 12 44 26 18
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Feed points
+   * - ``VDD``
+     - 16.1, 66.1, 116.1, 166.1, 216.1
+     - 33.05, 83.05
+     - 120
+   * - ``VSS``
+     - 41.1, 91.1, 141.1, 191.1
+     - 8.05, 58.05, 108.05
+     - 144
+
+The script ``flow/salu/bump_feeds.py`` generates these positions and the
+feed points on the straps, in the form that the sign-off configuration takes.
+Run ``python3 flow/salu/bump_feeds.py`` to print them, or give it ``--csv
+FILE`` for a list of rail, x, y and strap width. If the chip's bumps fall
+elsewhere over a copy, the stage's drop must be analysed again with their
+positions.
+
+IR drop
+-------
+
+Of the 3% static drop allowed on each rail, the partition takes 1% and the
+top 2%, because the drops of the two levels add. Both analyses take the
+supplies as ideal at their feeds, so the package and the bumps are outside
+these figures.
+
+.. list-table:: Static IR drop at the workload (estimates)
+   :header-rows: 1
+   :widths: 24 16 20 20 20
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - partition
+     - 1%
+     - 0.64%
+     - 0.54%
+     - 114
+   * - top
+     - 2%
+     - 1.52%
+     - 1.90%
+     - 018
+   * - both
+     - 3%
+     - 2.16%
+     - 2.44%
+     - 
+
+The top's worst drops lie inside the east column, at ``u_unit3`` for
+``VDD`` and ``u_unit2`` for ``VSS`` (run 018). The sign-off draws each
+partition's current at the middle of each of its M5 supply pins. The
+project's grid estimate spreads it over all of them and reads 1.19% (run
+019).
+
+Power at the workload
+---------------------
+
+.. list-table:: Power of the sustained workload at TT (estimates)
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Level
+     - Power
+     - Run
+   * - each partition
+     - 30.19 mW, of which 26.85 mW in its four register arrays
+     - 114
+   * - stage
+     - 139.1 mW, about 5.2 W/mm2
+     - 018
+
+The memories have typical-only views, and each 128x64 register array counts
+1.2 mW and each 256x64 action RAM 1.8 mW on top of its view's power, as the
+specification assumes. Activity comes from a zero-delay simulation, so
+glitch power is left out. The 48 stages of the chip draw about 6.7 W at this
+workload.
+
+
+Test
+====
+
+All flops except those of the reset synchronizers are scan flops. Two static
+pins select the mode.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation.
+   * - ``shift``
+     - 1
+     - 1
+     - The scan flops take their scan inputs, the clock gates are forced on,
+       and the reset pins bypass their synchronizers.
+
+.. list-table:: Scan chains (run 018)
+   :header-rows: 1
+   :widths: 24 36 14 12 14
+
+   * - Ports
+     - Chain
+     - Clock
+     - Flops
+     - Run
+   * - ``scan_in[2u+c]``, ``scan_out[2u+c]``, u = 0 to 3, c = 0 and 1
+     - chain c of partition ``u_unit<u>``
+     - ``clk``
+     - 637 each
+     - 018
+   * - ``scan_in[8]`` to ``scan_in[12]`` and the same ``scan_out`` bits
+     - top chains 8 to 12
+     - ``clk``
+     - 690 each
+     - 018
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - top chain 13
+     - ``clk``
+     - 689
+     - 018
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - top chain 14
+     - ``pclk``
+     - 85
+     - 018
+
+No chain holds more than 800 flops. Run 018 shifted a random pattern and its
+complement through all 15 chains of the final netlist in simulation, and each
+flop held the bit that the stitched order gives.
+
+
+Partition budgets
+=================
+
+The partition's port budgets are derived from the top floorplan in
+*Surat-SALU specification*, section "Port budgets". One set serves all four
+copies.
+
+.. list-table:: Budgets of ``salu_unit`` in ``func``
+   :header-rows: 1
+   :widths: 30 10 12 12 36
+
+   * - Ports
+     - Edge
+     - Maximum
+     - Minimum
+     - Set by
+   * - ``pkt_*``, ``cp_*`` inputs
+     - west
+     - 450 ps
+     - -50 ps
+     - an east-column input, which starts at an edge-3 register in the west
+       band and crosses the west column on M6 and M7
+   * - ``cp_rvalid``, ``cp_rdata``, ``res_*``
+     - west, east
+     - 500 ps
+     - -50 ps
+     - a west-column result, which crosses the east column to the east band
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - south
+     - 450 ps
+     - -50 ps
+     - as the inputs
+   * - ``scan_out``
+     - south
+     - 500 ps
+     - -50 ps
+     - as the outputs
+
+In ``shift`` each partition port has 3,000 ps (30% of the period) as its
+maximum and -50 ps as its minimum.
+
+One set holds in all four placements for three reasons. The far column sets
+each budget, so the near column only gains slack. The south row is mirrored
+about the x axis, so each copy has its inputs on the west, its outputs on the
+east and its clock pin on the row channel. The -50 ps minimums cover the
+clock skew between the levels at FF, and the partition pads its port paths
+for them in its own run, so the four copies carry the same pads. Flat timing
+of all four copies in run 018 met the boundary paths with +87.4 ps of setup
+at SS and +73.7 ps of hold at FF.
+
+
+What was not checked
+====================
+
+These checks were not made, or rest on an estimate.
+
+* No crosstalk analysis was run at either level. Setup and hold carry no
+  coupling delay and no noise check was made.
+* The kit has one set of RC rules, so the slow and fast corners see the same
+  wires and no RC spread.
+* The memories have typical-only timing views. Their paths are timed with a
+  10% derate against the cells' 5%, and they count as estimates.
+* Power and IR drop rest on those views, on the specification's assumed
+  macro power and on a zero-delay activity. The drop is static only, with
+  ideal supplies at the feeds. No dynamic drop or current density was
+  checked.
+* The sign-off drc draws a sample of 10 um windows, 58 of the top's 288 (run
+  018) and 36 of the partition's 48 (run 114). A marker outside the drawn
+  windows is not seen. No run has checked the whole assembled die.
+* The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device. The memories are taken as their
+  LEF pins, and the top traces only to the partitions' pins, which the
+  partition's run checks inside.
+* The kit has no antenna rules.
+* The stage's constraints hold ``test_mode`` and ``scan_en`` constant in each
+  mode, so neither their switching nor a capture cycle (``test_mode`` 1,
+  ``scan_en`` 0) is timed. No test patterns or fault coverage come with the
+  stage.
+* The proof of the top against its RTL leaves 36 of 13,922 compare points to
+  20,000 random cycles (run 018). The equivalence and RTL checks compare with
+  ``scan_en`` and ``test_mode`` at 0, and the scan shift test covers the
+  chains.
+* The shift-mode reset bypass (``test_mode`` selects ``rst_n`` over the
+  synchronized reset) is listed with its reason in the crossing check and not
+  verified by it (run 018).
+
+
+Open items
+==========
+
+* The stage is being rebuilt with ``SLOT_COUNT`` = 12. The partition die
+  grows to 76.734 x 53.73 um. Two partition heights, the row channel and the
+  core margins on the row grid give an expected stage die of
+  238.68 x 119.34 um, which no run has confirmed yet. Each figure above that
+  names run 018, 019 or 114 will change with the new layouts, and so will the
+  bump positions, which the script computes from the die size.
+* The same build adds an eighth top chain. ``scan_in`` and ``scan_out`` then
+  grow to 16 bits, with the top's chains 8 to 14 on ``clk`` and chain 15 on
+  ``pclk``, and the chain table under "Test" changes with them.
+* The pin map is not frozen. The abutting crossbar needs a fixed header pin
+  order before the chip floorplan can rely on it.
+* The stage's Liberty is new with the hand-off views, and its comparison with
+  flat timing of the assembled stage is not yet recorded.
+* The chip's bump plan is not yet known to match the bump array that the
+  stage assumes.
