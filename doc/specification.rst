@@ -745,7 +745,7 @@ configuration holds its die area as a goal.
      - 74.574 x 51.57 um (3,845.8 um2)
      - 56.0% (1,030.1 um2 of cells after scan and 1,123.6 um2 of macros)
    * - ``salu``
-     - 238.68 x 119.34 um (28,484.07 um2)
+     - 238.68 x 119.34 um (28,484.0712 um2)
      - 236.52 x 117.18 um (27,715.4 um2)
      - four partitions, two action RAMs and the top's own cells
 

@@ -67,10 +67,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-# Every port with a budget is driven or loaded as the constraints say, and the input and output registers
-# stand at the pins, so the ports get no buffers of their own.
 export PLACE_DENSITY = 0.60
-export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
