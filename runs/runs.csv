@@ -32,3 +32,6 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 018-top-signoff-pass,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
 019-make-signoff-clean,2026-12-24,signoff,0.070,0.000,0.010,268,0,3619,24126
 020-twelve-slots,2026-12-24,synthesis,-0.030,-1.221,,,,12172,37817
+021-top-twelve-slots,2026-12-24,route,0.048,0.000,0.011,13,0,3648,21147
+115-unit-twelve-slots,2026-12-24,signoff,0.052,0.000,0.013,0,0,1204.4,7796
+022-top-signoff-twelve-slots,2026-12-24,signoff,0.062,0.000,0.009,13,0,3648,21145
