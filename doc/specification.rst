@@ -551,7 +551,7 @@ Pins and routing layers
      - 513
      - 29
      - 136
-     - 119
+     - 123
    * - ``salu_unit``
      - 285
      - 0
@@ -655,12 +655,13 @@ Each bump lands on a 12 um pad that joins the M9 straps of its rail under
 it. This array stands for the chip's bump distribution above the stage.
 
 Each 128x64 macro counts 1.2 mW and each 256x64 macro 1.8 mW, added to the
-power of its typical-only view. The sustained workload gives 30.2 mW for
-each partition and 139 mW for the stage (estimates), about 5 W/mm2, four
-times the plan's first figure. The sign-off analysis at the top loads each
-partition copy at the middle of each of its M5 supply pins, so the width of
-those pins sets much of the top's drop. At these powers the partition drops
-0.64% and the top 1.90% (run 018).
+power of its typical-only view. The sustained workload gives 30.1 mW for
+each partition (run 115) and 137.4 mW for the stage (run 022), both
+estimates, about 4.8 W/mm2, four times the plan's first figure. The sign-off
+analysis at the top loads each partition copy at the middle of each of its
+M5 supply pins, so the width of those pins sets much of the top's drop. At
+these powers the partition drops 0.91% (run 115) and the top 1.74% (run
+022), on the worse rail of each.
 
 
 Sizes and margins
