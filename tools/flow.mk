@@ -1,6 +1,6 @@
 # Synthesis, layout and equivalence rules
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 SYNTH ?= gatesyn
