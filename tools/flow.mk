@@ -1,6 +1,8 @@
 # Synthesis, layout and equivalence rules
 
 export FLOW_HOME ?= /opt/orfs/flow
+# Python with the klayout module, for the stream merge and the pictures
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 SYNTH ?= gatesyn
