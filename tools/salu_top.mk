@@ -7,6 +7,8 @@ SALU_BUILD ?= $(realpath $(SALU_ROOT)/build)/salu
 SALU_CPUS ?= 3-5
 SALU_THREADS ?= 3
 SALU_PIN = taskset -c $(SALU_CPUS)
+# Python with the klayout module, for the stream merge and the pictures
+PYTHON_EXE ?= python3
 
 # Repairs of the layout tool
 # Its design repair also buffers every net that runs into or over a partition against crosstalk
