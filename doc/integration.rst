@@ -10,10 +10,10 @@ partition ``salu_unit``. What the stage does at its ports is given in
 *Surat-SALU interface*, and how it works in *Surat-SALU specification*.
 
 Each figure that depends on the layout names the run that produced it.
-These runs are the signed-off layouts with ``SLOT_COUNT`` = 8: run 114 for
-the partition, run 018 for the stage, and run 019, which rebuilt both from a
-clean checkout and gave the same layouts. Power and IR drop are estimates, for
-the reasons given under "Power".
+These runs are the signed-off layouts with ``SLOT_COUNT`` = 12: run 115 for
+the partition, run 021 for the top's layout with its flat timing and clock
+report, and run 022 for the top's sign-off on that layout. Power and IR drop
+are estimates, for the reasons given under "Power".
 
 
 Hand-off views
@@ -21,9 +21,8 @@ Hand-off views
 
 You build the views in two steps from a clean checkout. ``make signoff``
 takes both levels from the RTL to GDS and runs the sign-off command and the
-project's own checks on them. It took about 41 minutes in run 019. ``make
-handoff`` then writes the views from the final databases into
-``build/handoff/`` and runs no layout step again.
+project's own checks on them. ``make handoff`` then writes the views from the
+final databases into ``build/handoff/`` and runs no layout step again.
 
 .. list-table:: Views in ``build/handoff/``
    :header-rows: 1
@@ -61,30 +60,32 @@ mode, the run and the commit it comes from, and whether the working tree had
 changes. Take views only from a manifest that names a clean commit.
 
 The kit has one set of RC rules for all corners, so the SPEF files carry the
-same wires at SS and FF (53.32 pF of wire capacitance at both, run 018). The
+same wires at SS and FF (44.91 pF of wire capacitance at both, run 022). The
 kit's memories have no layout, so the assembled GDS holds the two
 ``fakeram_256x64`` and sixteen ``fakeregfile_128x64`` instances as empty
-cells (run 018). The chip's stream must fill them with the layouts of the
+cells (run 022). The chip's stream must fill them with the layouts of the
 memories that the chip uses.
 
 For chip timing you can use the stage's Liberty, or time the hierarchical
 netlist flat with the SPEF of both levels (the partition's read under each
 of ``u_unit0`` to ``u_unit3``). The project's flat timing takes the second
-way, and in run 018 it met setup at SS with +32.9 ps and hold at FF with
-+10.8 ps.
+way, and in run 021 it met setup at SS with +48.4 ps and hold at FF with
++11.2 ps, in both modes.
 
 
 Outline and pins
 ================
 
-The stage is 232.2 x 116.1 um (26,958 um2), with its core 1.08 um inside each
-edge (run 018). The partitions form a 2 x 2 grid between a west band of
-60.07 um and an east band of 13.49 um, with a column channel of 7.97 um and a
-row channel of 9.67 um (run 018). The west band holds the header registers,
+The stage is 238.68 x 119.34 um (28,484.07 um2), with its core 1.08 um inside
+each edge (run 021). Each partition is 76.734 x 53.73 um (run 115). The
+partitions form a 2 x 2 grid between a west band of 61.56 um and an east band
+of 13.46 um, with a column channel of 8.03 um and a row channel of 9.67 um
+(run 021). The stage places 52,329 cells, 21,145 at the top and 7,796 in each
+partition (runs 022 and 115). The west band holds the header registers,
 the crossbars and hashes, the action RAMs at its north end and the APB slave
 at its south end. The east band holds the output registers.
 
-.. list-table:: Macros of the stage (run 018)
+.. list-table:: Macros of the stage (run 021)
    :header-rows: 1
    :widths: 36 22 24 18
 
@@ -94,35 +95,37 @@ at its south end. The east band holds the output registers.
      - Orientation
    * - ``u_unit0``
      - ``salu_unit``
-     - 61.152, 62.880
+     - 62.640, 64.512
      - R0
    * - ``u_unit1``
      - ``salu_unit``
-     - 61.152, 1.098
+     - 62.640, 1.110
      - MX
    * - ``u_unit2``
      - ``salu_unit``
-     - 143.376, 62.880
+     - 147.408, 64.512
      - R0
    * - ``u_unit3``
      - ``salu_unit``
-     - 143.376, 1.098
+     - 147.408, 1.110
      - MX
    * - ``u_action.g_bank[0].u_ram.u_macro``
      - ``fakeram_256x64``
-     - 1.080, 73.008
+     - 1.080, 76.224
      - MY
    * - ``u_action.g_bank[1].u_ram.u_macro``
      - ``fakeram_256x64``
-     - 29.800, 73.008
+     - 29.800, 76.224
      - R0
 
 The stage routes signals on M1 to M7 over its whole area, and M8 and M9 carry
 its supply mesh, so no layer over the stage is free for the chip's signals.
 Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
-0.024 x 0.084 um on M5 on the north and south edges.
+0.024 x 0.084 um on M5 on the north and south edges. The stage has 801
+signal pins, 513 on the west edge, 29 on the north, 136 on the east and 123 on
+the south (run 021).
 
-.. list-table:: Pins of ``salu`` by group (run 018)
+.. list-table:: Pins of ``salu`` by group (run 021)
    :header-rows: 1
    :widths: 30 8 9 8 45
 
@@ -135,7 +138,7 @@ Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
      - 513
      - west
      - M4
-     - y = 2.028 to 51.180, at a pitch of 0.096
+     - y = 24.780 to 73.932, at a pitch of 0.096
    * - ``match_addr``, ``match_enable``, ``match_slot``
      - 29
      - north
@@ -145,49 +148,49 @@ Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
      - 136
      - east
      - M4
-     - y = 5.676 to 93.228
+     - y = 1.836 to 114.924
    * - ``apb_*``
      - 85
      - south
      - M5
-     - x = 2.028 to 58.764
+     - x = 2.028 to 59.916
    * - ``pclk``
      - 1
      - south
      - M5
-     - x = 14.508
+     - x = 33.612
    * - ``presetn``, ``rst_n``
      - 2
      - south
      - M5
-     - x = 20.940 and 25.260
+     - x = 53.484 and 56.940
    * - ``test_mode``, ``scan_en``
      - 2
      - south
      - M5
-     - x = 32.460 and 50.700
+     - x = 33.996 and 45.804
    * - ``scan_in``, ``scan_out``
-     - 30
+     - 32
      - south
      - M5
-     - x = 61.068 to 134.988
+     - x = 62.028 to 138.924
    * - ``clk``
      - 1
      - south
      - M5
-     - x = 139.404, under the column channel
+     - x = 143.388, under the column channel
    * - ``VSS``
+     - 40
+     - whole die
+     - M9
+     - 2 um straps from y = 1.071 to 118.269, centred at x = 2.08 + 6k,
+       k = 0 to 39
+   * - ``VDD``
      - 39
      - whole die
      - M9
-     - 2 um straps from y = 1.071 to 115.029, centred at x = 2.08 + 6k,
+     - 2 um straps from y = 1.071 to 118.269, centred at x = 5.08 + 6k,
        k = 0 to 38
-   * - ``VDD``
-     - 38
-     - whole die
-     - M9
-     - 2 um straps from y = 1.071 to 115.029, centred at x = 5.08 + 6k,
-       k = 0 to 37
 
 Only ``clk`` is fixed. The pin placer puts the other pins anywhere within
 their group's region, so the order along an edge is not bit order, and a
@@ -271,8 +274,8 @@ before the pin must be at least as strong as that cell.
 
 The stage's tree starts at the pin, so the chip's tree must treat the pin as
 a sink with the stage's insertion delay. The port budgets count from the
-mean clock arrival at the stage's port registers. That arrival is 325.6 ps
-after the pin at SS, 237.3 ps at TT and 188.3 ps at FF (run 018). Your tree
+mean clock arrival at the stage's port registers. That arrival is 317.7 ps
+after the pin at SS, 229.9 ps at TT and 181.3 ps at FF (run 022). Your tree
 must therefore reach the ``clk`` pin earlier than the neighbours' registers
 by that much. Any arrival difference that remains between a neighbour's
 registers and the stage's port registers comes out of that port's budget
@@ -281,49 +284,50 @@ registers and the stage's port registers comes out of that port's budget
 Insertion delay and skew
 ------------------------
 
-.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 018)
+.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 021)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Sinks
      - SS, earliest to latest
      - FF, earliest to latest
-   * - top registers (4,143)
-     - 334.5 to 373.2 ps
-     - 189.8 to 213.9 ps
+   * - top registers (5,311)
+     - 324.1 to 350.4 ps
+     - 182.8 to 204.0 ps
    * - action RAMs (2)
-     - 284.7 to 285.4 ps
-     - 169.5 to 170.1 ps
-   * - partition registers, each copy (1,274)
-     - 336.7 to 364.6 ps
-     - 191.2 to 215.0 ps
+     - 290.9 to 294.4 ps
+     - 172.9 to 174.2 ps
+   * - partition registers, each copy (1,535)
+     - 337.6 to 361.4 ps
+     - 186.8 to 213.4 ps
    * - register arrays (16)
-     - 321.7 to 326.6 ps
-     - 193.8 to 200.3 ps
-   * - all 9,257 clock sinks
-     - 284.7 to 373.2 ps
-     - 169.5 to 215.0 ps
+     - 290.4 to 299.0 ps
+     - 174.6 to 182.4 ps
+   * - all 11,469 clock sinks
+     - 290.4 to 361.4 ps
+     - 172.9 to 213.4 ps
 
 The limits are 600 ps of insertion delay and 100 ps of skew across the
-hierarchy. Run 018 measured a skew of 88.5 ps at SS and 45.5 ps at FF. Most of
-it is deliberate, because each memory clock pin hangs on an early tap that
-runs ahead of the registers that drive it, to cover the memories' hold. The
+hierarchy. Run 021 measured a skew of 71.1 ps at SS and 40.5 ps at FF. The
+registers of both levels alone span 37.3 ps at SS and 30.6 ps at FF. The rest
+is deliberate, because each memory clock pin hangs on an early tap that runs
+ahead of the registers that drive it, to cover the memories' hold. The
 hand-off clock report lists each partition and each memory pin.
 
-The sign-off run 018 gives the port registers a spread of 18.2 ps at SS
-(limit 50 ps) and the clock pins a largest slew of 31.9 ps at TT (limit
-60 ps).
+In the sign-off run 022 every ``clk`` port register lies within 6.9 ps of the
+mean arrival at SS (limit 50 ps), and the largest slew at a clock pin is
+30.6 ps at TT (limit 60 ps).
 
 APB and scan clocks
 -------------------
 
 ``pclk`` has a small tree in the south of the west band, with a mean arrival
-of 71.8 ps at SS and 42.1 ps at FF at its port registers (run 018). It needs
+of 56.2 ps at SS and 33.4 ps at FF at its port registers (run 022). It needs
 no phase relation to ``clk`` and no balancing against it. The two domains meet
 only in the APB bridge, through two-flop synchronizers.
 
 In ``shift`` each port has 30% of the 10,000 ps period on each side, against
-``pclk`` for the APB ports, ``presetn`` and chain 14, and against ``clk`` for
+``pclk`` for the APB ports, ``presetn`` and chain 15, and against ``clk`` for
 the rest.
 
 
@@ -415,7 +419,7 @@ so the two rails form a checkerboard centred on the die. Each bump lands on a
 12 um pad that joins the M9 straps of its rail under it. The sign-off feeds
 each rail at these pads and nowhere else.
 
-.. list-table:: Bump centres over the stage (run 018)
+.. list-table:: Bump centres over the stage (run 022)
    :header-rows: 1
    :widths: 12 44 26 18
 
@@ -424,12 +428,12 @@ each rail at these pads and nowhere else.
      - y (um)
      - Feed points
    * - ``VDD``
-     - 16.1, 66.1, 116.1, 166.1, 216.1
-     - 33.05, 83.05
+     - 19.34, 69.34, 119.34, 169.34, 219.34
+     - 34.67, 84.67
      - 120
    * - ``VSS``
-     - 41.1, 91.1, 141.1, 191.1
-     - 8.05, 58.05, 108.05
+     - 44.34, 94.34, 144.34, 194.34
+     - 9.67, 59.67, 109.67
      - 144
 
 The script ``flow/salu/bump_feeds.py`` generates these positions and the
@@ -458,25 +462,26 @@ these figures.
      - Run
    * - partition
      - 1%
-     - 0.64%
-     - 0.54%
-     - 114
+     - 0.65%
+     - 0.91%
+     - 115
    * - top
      - 2%
-     - 1.52%
-     - 1.90%
-     - 018
+     - 1.42%
+     - 1.74%
+     - 022
    * - both
      - 3%
-     - 2.16%
-     - 2.44%
+     - 2.08%
+     - 2.65%
      - 
 
-The top's worst drops lie inside the east column, at ``u_unit3`` for
-``VDD`` and ``u_unit2`` for ``VSS`` (run 018). The sign-off draws each
-partition's current at the middle of each of its M5 supply pins. The
-project's grid estimate spreads it over all of them and reads 1.19% (run
-019).
+The top's worst drops lie inside partitions, at ``u_unit0`` for ``VDD`` and
+at ``u_unit3`` for ``VSS`` (run 022). The partition's own worst drop is on
+``VSS`` under its macro row (run 115). The sign-off draws each partition's
+current at the middle of each of its M5 supply pins. The project's grid
+estimate spreads it over all of them and reads 1.44% on the worse rail (run
+023).
 
 Power at the workload
 ---------------------
@@ -489,16 +494,16 @@ Power at the workload
      - Power
      - Run
    * - each partition
-     - 30.19 mW, of which 26.85 mW in its four register arrays
-     - 114
+     - 30.14 mW, of which 26.85 mW in its four register arrays
+     - 115
    * - stage
-     - 139.1 mW, about 5.2 W/mm2
-     - 018
+     - 137.4 mW, about 4.8 W/mm2
+     - 022
 
 The memories have typical-only views, and each 128x64 register array counts
 1.2 mW and each 256x64 action RAM 1.8 mW on top of its view's power, as the
 specification assumes. Activity comes from a zero-delay simulation, so
-glitch power is left out. The 48 stages of the chip draw about 6.7 W at this
+glitch power is left out. The 48 stages of the chip draw about 6.6 W at this
 workload.
 
 
@@ -526,7 +531,7 @@ pins select the mode.
      - The scan flops take their scan inputs, the clock gates are forced on,
        and the reset pins bypass their synchronizers.
 
-.. list-table:: Scan chains (run 018)
+.. list-table:: Scan chains
    :header-rows: 1
    :widths: 24 36 14 12 14
 
@@ -538,27 +543,29 @@ pins select the mode.
    * - ``scan_in[2u+c]``, ``scan_out[2u+c]``, u = 0 to 3, c = 0 and 1
      - chain c of partition ``u_unit<u>``
      - ``clk``
-     - 637 each
-     - 018
-   * - ``scan_in[8]`` to ``scan_in[12]`` and the same ``scan_out`` bits
-     - top chains 8 to 12
+     - 768 (c = 0), 767 (c = 1)
+     - 115
+   * - ``scan_in[8]`` to ``scan_in[13]`` and the same ``scan_out`` bits
+     - top chains 8 to 13
      - ``clk``
-     - 690 each
-     - 018
-   * - ``scan_in[13]``, ``scan_out[13]``
-     - top chain 13
-     - ``clk``
-     - 689
-     - 018
+     - 759 each
+     - 021
    * - ``scan_in[14]``, ``scan_out[14]``
      - top chain 14
+     - ``clk``
+     - 753
+     - 021
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - top chain 15
      - ``pclk``
      - 85
-     - 018
+     - 021
 
-No chain holds more than 800 flops. Run 018 shifted a random pattern and its
-complement through all 15 chains of the final netlist in simulation, and each
-flop held the bit that the stitched order gives.
+No chain holds more than 800 flops. Run 115 shifted a random pattern and its
+complement through both chains of the partition's final netlist in
+simulation, and each flop held the bit that the stitched order gives. The
+same test through all 16 chains of the stage passed in ``make signoff`` (run
+023).
 
 
 Partition budgets
@@ -608,8 +615,8 @@ about the x axis, so each copy has its inputs on the west, its outputs on the
 east and its clock pin on the row channel. The -50 ps minimums cover the
 clock skew between the levels at FF, and the partition pads its port paths
 for them in its own run, so the four copies carry the same pads. Flat timing
-of all four copies in run 018 met the boundary paths with +87.4 ps of setup
-at SS and +73.7 ps of hold at FF.
+of all four copies in run 021 met the boundary paths with +96.5 ps of setup
+at SS and +78.6 ps of hold at FF.
 
 
 What was not checked
@@ -628,7 +635,7 @@ These checks were not made, or rest on an estimate.
   ideal supplies at the feeds. No dynamic drop or current density was
   checked.
 * The sign-off drc draws a sample of 10 um windows, 58 of the top's 288 (run
-  018) and 36 of the partition's 48 (run 114). A marker outside the drawn
+  022) and 36 of the partition's 48 (run 115). A marker outside the drawn
   windows is not seen. No run has checked the whole assembled die.
 * The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device. The memories are taken as their
@@ -639,30 +646,24 @@ These checks were not made, or rest on an estimate.
   mode, so neither their switching nor a capture cycle (``test_mode`` 1,
   ``scan_en`` 0) is timed. No test patterns or fault coverage come with the
   stage.
-* The proof of the top against its RTL leaves 36 of 13,922 compare points to
-  20,000 random cycles (run 018). The equivalence and RTL checks compare with
-  ``scan_en`` and ``test_mode`` at 0, and the scan shift test covers the
-  chains.
+* The proof of the top against its RTL leaves 36 of 17,426 compare points to
+  64 random runs of 20,000 cycles (run 022). The equivalence and RTL checks
+  compare with ``scan_en`` and ``test_mode`` at 0, and the scan shift test
+  covers the chains.
 * The shift-mode reset bypass (``test_mode`` selects ``rst_n`` over the
   synchronized reset) is listed with its reason in the crossing check and not
-  verified by it (run 018).
+  verified by it (run 022).
 
 
 Open items
 ==========
 
-* The stage is being rebuilt with ``SLOT_COUNT`` = 12. The partition die
-  grows to 76.734 x 53.73 um. Two partition heights, the row channel and the
-  core margins on the row grid give an expected stage die of
-  238.68 x 119.34 um, which no run has confirmed yet. Each figure above that
-  names run 018, 019 or 114 will change with the new layouts, and so will the
-  bump positions, which the script computes from the die size.
-* The same build adds an eighth top chain. ``scan_in`` and ``scan_out`` then
-  grow to 16 bits, with the top's chains 8 to 14 on ``clk`` and chain 15 on
-  ``pclk``, and the chain table under "Test" changes with them.
+* ``make signoff`` from a clean checkout at 12 slots passed (run 023), but the
+  hand-off views were not written from that build, and release 1.0 is not cut.
 * The pin map is not frozen. The abutting crossbar needs a fixed header pin
   order before the chip floorplan can rely on it.
-* The stage's Liberty is new with the hand-off views, and its comparison with
-  flat timing of the assembled stage is not yet recorded.
+* The stage's Liberty agreed with flat timing of the assembled stage within
+  0.6 ps at 8 slots (run 031). The comparison has not been repeated on the
+  12-slot layout.
 * The chip's bump plan is not yet known to match the bump array that the
   stage assumes.
