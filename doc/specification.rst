@@ -594,11 +594,14 @@ disconnected before clock tree synthesis and reconnected to the tap after
 it. Where FF hold still fails at a memory input, one hold buffer is placed
 on that net.
 
-Clock tree synthesis estimates wires with M5 and M6 resistance. Every clock
-net that drives other clock cells is routed with double width and spacing:
-at the top the trunk from the ``clk`` pin to the root, the root's net to the
-partition and RAM taps, the tap branches and every inner net of the register
-tree, and in the partition the inner nets of its tree. The tree builder
+Clock tree synthesis estimates wires with M5 and M6 resistance. The trunk is
+routed with double width and spacing: at the top the net from the ``clk`` pin
+to the root, the root's net to the partition and RAM taps, the tap branches
+and every inner net of the register tree before the clock gates, and in the
+partition the inner nets of its tree. The inner nets behind the top's clock
+gates are short branches in the bands and keep the default rule, because one
+of them with the wide rule, where it crossed an action RAM on M6, overflowed
+the global route beside the supply stacks there. The tree builder
 itself is told to apply no rule, because it builds the tree before the taps
 exist. The rule is assigned after the taps are hung, by a query of the nets
 that drive clock cells, so the nets at the register pins keep the default
@@ -648,6 +651,10 @@ horizontal straps on M8 and vertical straps on M9, which reach the
 partitions' M5 straps and the bands' own grid through via stacks. In this
 kit M8 and M9 have the sheet resistance of M7 (0.40 ohm a square), so both
 carry 2 um straps at a 6 um pitch, which covers two thirds of each layer.
+The stacks from M5 to M8 have at most four rows of cuts (four columns on a
+partition's strap, one on a band's), because each stack's M6 pad blocks the
+horizontal M6 tracks that it spans, and over the partitions and the action
+RAMs M6 is the top's only horizontal layer.
 
 Each rail is fed by a bump every 50 um in x and y, with VSS half a pitch
 from VDD in both, so the two rails form a checkerboard centred on the die.

@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN = 10
 # timing repair.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(salu_flow)/constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(salu_flow)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(salu_flow)/global_route_repair.tcl
 

@@ -6,8 +6,8 @@ read_db $::env(SALU_ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Read the constraints against the built tree
-source [file join [file dirname [info script]] constraints.tcl]
+# Read the constraints against the built tree, with the global router's layer settings
+source [file join [file dirname [info script]] global_route.tcl]
 
 # List the nets over a limit
 proc limit_violations {} {

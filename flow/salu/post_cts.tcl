@@ -364,13 +364,20 @@ dict for {name driving} $ram_drivers {
   }
 }
 
-# Widen the trunks
-# Every clock net that drives other clock buffers gets double width and spacing. Leaf nets keep the
-# default rule, so the register pins stay easy to reach.
+# Widen the trunk
+# The trunk gets double width and spacing: the net from the clk pin, the root's net to the taps of the
+# partitions and RAMs, the taps' branches and every net of the register tree before the clock gates
+# that drives other clock buffers. The nets behind a clock gate are short branches in the bands, and
+# keep the default rule: with it, a gated branch's inner net that crossed the second action RAM on
+# M6 overflowed the global route beside the supply stacks there. Leaf nets keep the default rule too,
+# so the register pins stay easy to reach.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunks [list clock_core [get_full_name [get_nets -of_objects [get_ports clk]]]]
+set ungated [concat clock_tree [lmap item [tree_nets] { lindex $item 0 }]]
 foreach item [tree_taps] {
-  lappend trunks [lindex $item 0]
+  if {[lindex $item 0] in $ungated} {
+    lappend trunks [lindex $item 0]
+  }
 }
 foreach inst [get_cells *_clock_tap] {
   lappend trunks [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
