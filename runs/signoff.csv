@@ -4,19 +4,19 @@ salu,bench_latency_cycles,8
 salu,bench_updates_per_kcycle,4000
 salu,bench_workload_end_ns,10209
 salu,bench_workload_start_ns,7209
-salu,cell_area_um2,3648.24
+salu,cell_area_um2,3705.33
 salu,core_area_um2,27715.4
 salu,die_area_um2,28484.1
 salu,excepted_endpoints,344
 salu,exceptions,28
-salu,hold_slack_ns,0.008622
+salu,hold_slack_ns,0.010958
 salu,max_delays_ns,1
 salu,period_ns,1
-salu,power_mw,137.442
-salu,setup_slack_ns,0.062472
+salu,power_mw,137.37
+salu,setup_slack_ns,0.125776
 salu,synth_cells,14893
 salu,timed_endpoints,24346
-salu,wire_length_um,286565
+salu,wire_length_um,288764
 salu_unit,bench_cycles,11511
 salu_unit,bench_latency_cycles,8
 salu_unit,bench_updates_per_kcycle,4000
