@@ -84,7 +84,7 @@ Insertion delay, SS                290 to 361 ps         263.9 to 336.6 ps
 Skew across the hierarchy, SS      71.1 ps               72.7 ps
 Skew across the hierarchy, FF      40.5 ps               42.1 ps
 Hold buffers, share of area        4.4% (2,358)          5.6% (3,203)
-SLVT share of standard cells       0.2%                  3.3%
+SLVT share of standard cells       0.3%                  3.3%
 IR drop, sign-off (``--only ir``)  1.42% VDD, 1.74% VSS  1.43% VDD, 1.69% VSS
 =================================  ====================  ====================
 
