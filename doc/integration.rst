@@ -11,8 +11,8 @@ partition ``salu_unit``. What the stage does at its ports is given in
 
 Each figure that depends on the layout names the run that produced it.
 These runs are the signed-off layouts with ``SLOT_COUNT`` = 12: run 115 for
-the partition, run 021 for the top's layout with its flat timing and clock
-report, and run 022 for the top's sign-off on that layout. Power and IR drop
+the partition, run 024 for the top's layout with its flat timing and clock
+report, and run 025 for the top's sign-off on that layout. Power and IR drop
 are estimates, for the reasons given under "Power".
 
 
@@ -60,32 +60,34 @@ mode, the run and the commit it comes from, and whether the working tree had
 changes. Take views only from a manifest that names a clean commit.
 
 The kit has one set of RC rules for all corners, so the SPEF files carry the
-same wires at SS and FF (44.91 pF of wire capacitance at both, run 022). The
+same wires at SS and FF (46.05 pF of wire capacitance at both, run 025). The
 kit's memories have no layout, so the assembled GDS holds the two
 ``fakeram_256x64`` and sixteen ``fakeregfile_128x64`` instances as empty
-cells (run 022). The chip's stream must fill them with the layouts of the
+cells (run 024). The chip's stream must fill them with the layouts of the
 memories that the chip uses.
 
 For chip timing you can use the stage's Liberty, or time the hierarchical
 netlist flat with the SPEF of both levels (the partition's read under each
 of ``u_unit0`` to ``u_unit3``). The project's flat timing takes the second
-way, and in run 021 it met setup at SS with +48.4 ps and hold at FF with
-+11.2 ps, in both modes.
+way, and in run 024 it met setup at SS with +57.3 ps and hold at FF with
++11.2 ps, in both modes. The stage's Liberty agrees with that flat timing
+within 0.6 ps at SS and FF at every header, match, APB and result port (run
+026).
 
 
 Outline and pins
 ================
 
 The stage is 238.68 x 119.34 um (28,484.07 um2), with its core 1.08 um inside
-each edge (run 021). Each partition is 76.734 x 53.73 um (run 115). The
+each edge (run 024). Each partition is 76.734 x 53.73 um (run 115). The
 partitions form a 2 x 2 grid between a west band of 61.56 um and an east band
 of 13.46 um, with a column channel of 8.03 um and a row channel of 9.67 um
-(run 021). The stage places 52,329 cells, 21,145 at the top and 7,796 in each
-partition (runs 022 and 115). The west band holds the header registers,
+(run 024). The stage places 53,135 cells, 21,951 at the top and 7,796 in each
+partition (runs 025 and 115). The west band holds the header registers,
 the crossbars and hashes, the action RAMs at its north end and the APB slave
 at its south end. The east band holds the output registers.
 
-.. list-table:: Macros of the stage (run 021)
+.. list-table:: Macros of the stage (run 024)
    :header-rows: 1
    :widths: 36 22 24 18
 
@@ -123,9 +125,9 @@ its supply mesh, so no layer over the stage is free for the chip's signals.
 Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
 0.024 x 0.084 um on M5 on the north and south edges. The stage has 801
 signal pins, 513 on the west edge, 29 on the north, 136 on the east and 123 on
-the south (run 021).
+the south (run 024).
 
-.. list-table:: Pins of ``salu`` by group (run 021)
+.. list-table:: Pins of ``salu`` by group (run 024)
    :header-rows: 1
    :widths: 30 8 9 8 45
 
@@ -274,8 +276,8 @@ before the pin must be at least as strong as that cell.
 
 The stage's tree starts at the pin, so the chip's tree must treat the pin as
 a sink with the stage's insertion delay. The port budgets count from the
-mean clock arrival at the stage's port registers. That arrival is 317.7 ps
-after the pin at SS, 229.9 ps at TT and 181.3 ps at FF (run 022). Your tree
+mean clock arrival at the stage's port registers. That arrival is 295.8 ps
+after the pin at SS, 215.5 ps at TT and 170.4 ps at FF (run 025). Your tree
 must therefore reach the ``clk`` pin earlier than the neighbours' registers
 by that much. Any arrival difference that remains between a neighbour's
 registers and the stage's port registers comes out of that port's budget
@@ -284,7 +286,7 @@ registers and the stage's port registers comes out of that port's budget
 Insertion delay and skew
 ------------------------
 
-.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 021)
+.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 024)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -292,37 +294,37 @@ Insertion delay and skew
      - SS, earliest to latest
      - FF, earliest to latest
    * - top registers (5,311)
-     - 324.1 to 350.4 ps
-     - 182.8 to 204.0 ps
+     - 303.4 to 329.1 ps
+     - 173.0 to 191.3 ps
    * - action RAMs (2)
-     - 290.9 to 294.4 ps
-     - 172.9 to 174.2 ps
+     - 263.9 to 264.4 ps
+     - 154.3 to 154.5 ps
    * - partition registers, each copy (1,535)
-     - 337.6 to 361.4 ps
-     - 186.8 to 213.4 ps
+     - 311.6 to 336.6 ps
+     - 172.9 to 196.3 ps
    * - register arrays (16)
-     - 290.4 to 299.0 ps
-     - 174.6 to 182.4 ps
+     - 264.3 to 274.1 ps
+     - 160.8 to 165.3 ps
    * - all 11,469 clock sinks
-     - 290.4 to 361.4 ps
-     - 172.9 to 213.4 ps
+     - 263.9 to 336.6 ps
+     - 154.3 to 196.3 ps
 
 The limits are 600 ps of insertion delay and 100 ps of skew across the
-hierarchy. Run 021 measured a skew of 71.1 ps at SS and 40.5 ps at FF. The
-registers of both levels alone span 37.3 ps at SS and 30.6 ps at FF. The rest
+hierarchy. Run 024 measured a skew of 72.7 ps at SS and 42.1 ps at FF. The
+registers of both levels alone span 33.2 ps at SS and 23.4 ps at FF. The rest
 is deliberate, because each memory clock pin hangs on an early tap that runs
 ahead of the registers that drive it, to cover the memories' hold. The
 hand-off clock report lists each partition and each memory pin.
 
-In the sign-off run 022 every ``clk`` port register lies within 6.9 ps of the
-mean arrival at SS (limit 50 ps), and the largest slew at a clock pin is
-30.6 ps at TT (limit 60 ps).
+In the sign-off run 025 every ``clk`` port register lies within 10.6 ps of
+the mean arrival at SS (limit 50 ps), and the largest slew at a clock pin is
+30.2 ps at TT (limit 60 ps).
 
 APB and scan clocks
 -------------------
 
 ``pclk`` has a small tree in the south of the west band, with a mean arrival
-of 56.2 ps at SS and 33.4 ps at FF at its port registers (run 022). It needs
+of 57.1 ps at SS and 34.0 ps at FF at its port registers (run 025). It needs
 no phase relation to ``clk`` and no balancing against it. The two domains meet
 only in the APB bridge, through two-flop synchronizers.
 
@@ -419,7 +421,7 @@ so the two rails form a checkerboard centred on the die. Each bump lands on a
 12 um pad that joins the M9 straps of its rail under it. The sign-off feeds
 each rail at these pads and nowhere else.
 
-.. list-table:: Bump centres over the stage (run 022)
+.. list-table:: Bump centres over the stage (run 025)
    :header-rows: 1
    :widths: 12 44 26 18
 
@@ -467,21 +469,22 @@ these figures.
      - 115
    * - top
      - 2%
-     - 1.42%
-     - 1.74%
-     - 022
+     - 1.43%
+     - 1.69%
+     - 025
    * - both
      - 3%
      - 2.08%
-     - 2.65%
+     - 2.60%
      - 
 
 The top's worst drops lie inside partitions, at ``u_unit0`` for ``VDD`` and
-at ``u_unit3`` for ``VSS`` (run 022). The partition's own worst drop is on
+at ``u_unit3`` for ``VSS`` (run 025). The partition's own worst drop is on
 ``VSS`` under its macro row (run 115). The sign-off draws each partition's
 current at the middle of each of its M5 supply pins. The project's grid
-estimate spreads it over all of them and reads 1.44% on the worse rail (run
-023).
+estimate spreads it over all of them. It read 1.44% on the worse rail of the
+layout before run 024 (run 023), and no estimate of the current layout is
+recorded.
 
 Power at the workload
 ---------------------
@@ -498,7 +501,7 @@ Power at the workload
      - 115
    * - stage
      - 137.4 mW, about 4.8 W/mm2
-     - 022
+     - 025
 
 The memories have typical-only views, and each 128x64 register array counts
 1.2 mW and each 256x64 action RAM 1.8 mW on top of its view's power, as the
@@ -549,23 +552,23 @@ pins select the mode.
      - top chains 8 to 13
      - ``clk``
      - 759 each
-     - 021
+     - 024
    * - ``scan_in[14]``, ``scan_out[14]``
      - top chain 14
      - ``clk``
      - 753
-     - 021
+     - 024
    * - ``scan_in[15]``, ``scan_out[15]``
      - top chain 15
      - ``pclk``
      - 85
-     - 021
+     - 024
 
 No chain holds more than 800 flops. Run 115 shifted a random pattern and its
 complement through both chains of the partition's final netlist in
 simulation, and each flop held the bit that the stitched order gives. The
-same test through all 16 chains of the stage passed in ``make signoff`` (run
-023).
+same test through all 16 chains of the stage passed on the layout of run
+024.
 
 
 Partition budgets
@@ -615,8 +618,8 @@ about the x axis, so each copy has its inputs on the west, its outputs on the
 east and its clock pin on the row channel. The -50 ps minimums cover the
 clock skew between the levels at FF, and the partition pads its port paths
 for them in its own run, so the four copies carry the same pads. Flat timing
-of all four copies in run 021 met the boundary paths with +96.5 ps of setup
-at SS and +78.6 ps of hold at FF.
+of all four copies in run 024 met the boundary paths with +159.4 ps of setup
+at SS and +76.9 ps of hold at FF.
 
 
 What was not checked
@@ -635,7 +638,7 @@ These checks were not made, or rest on an estimate.
   ideal supplies at the feeds. No dynamic drop or current density was
   checked.
 * The sign-off drc draws a sample of 10 um windows, 58 of the top's 288 (run
-  022) and 36 of the partition's 48 (run 115). A marker outside the drawn
+  025) and 36 of the partition's 48 (run 115). A marker outside the drawn
   windows is not seen. No run has checked the whole assembled die.
 * The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device. The memories are taken as their
@@ -647,23 +650,27 @@ These checks were not made, or rest on an estimate.
   ``scan_en`` 0) is timed. No test patterns or fault coverage come with the
   stage.
 * The proof of the top against its RTL leaves 36 of 17,426 compare points to
-  64 random runs of 20,000 cycles (run 022). The equivalence and RTL checks
+  64 random runs of 20,000 cycles (run 025). The equivalence and RTL checks
   compare with ``scan_en`` and ``test_mode`` at 0, and the scan shift test
   covers the chains.
 * The shift-mode reset bypass (``test_mode`` selects ``rst_n`` over the
   synchronized reset) is listed with its reason in the crossing check and not
-  verified by it (run 022).
+  verified by it (run 025).
+* The stage's Liberty was compared with flat timing at SS and FF in
+  ``func`` only, with an input slew of 0 ps and a load of 5 fF, and not at
+  the reset, scan and test ports (run 026). The TT view was not compared, and
+  no view is written for ``shift``.
 
 
 Open items
 ==========
 
-* ``make signoff`` from a clean checkout at 12 slots passed (run 023), but the
-  hand-off views were not written from that build, and release 1.0 is not cut.
+* ``make signoff`` from a clean checkout at 12 slots passed on the layout
+  before run 024 (run 023). No clean build of the current layout is
+  recorded, and release 1.0 is not cut.
+* The hand-off views of run 026 were written from a working tree with one
+  changed file, so their manifest names no clean commit.
 * The pin map is not frozen. The abutting crossbar needs a fixed header pin
   order before the chip floorplan can rely on it.
-* The stage's Liberty agreed with flat timing of the assembled stage within
-  0.6 ps at 8 slots (run 031). The comparison has not been repeated on the
-  12-slot layout.
 * The chip's bump plan is not yet known to match the bump array that the
   stage assumes.
