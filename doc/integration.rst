@@ -59,6 +59,13 @@ The manifest ``build/handoff/MANIFEST`` lists each view with its corner or
 mode, the run and the commit it comes from, and whether the working tree had
 changes. Take views only from a manifest that names a clean commit.
 
+Release 1.0 is commit 6f4540c (run 027). ``make signoff`` from a clean
+checkout of it passed every step, ``signoff run --release`` gave SIGNOFF PASS
+at both levels with every release fault caught, and ``make handoff`` wrote
+the 23 views with a manifest that names that commit as clean. The views of
+run 026 are equal to them but for the dates in the GDS files, and their
+manifest names a working tree with one changed file.
+
 The kit has one set of RC rules for all corners, so the SPEF files carry the
 same wires at SS and FF (46.05 pF of wire capacitance at both, run 025). The
 kit's memories have no layout, so the assembled GDS holds the two
@@ -482,9 +489,8 @@ The top's worst drops lie inside partitions, at ``u_unit0`` for ``VDD`` and
 at ``u_unit3`` for ``VSS`` (run 025). The partition's own worst drop is on
 ``VSS`` under its macro row (run 115). The sign-off draws each partition's
 current at the middle of each of its M5 supply pins. The project's grid
-estimate spreads it over all of them. It read 1.44% on the worse rail of the
-layout before run 024 (run 023), and no estimate of the current layout is
-recorded.
+estimate spreads it over all of them, and reads 1.60% on the worse rail
+(``VDD``, at the first action RAM, run 027).
 
 Power at the workload
 ---------------------
@@ -665,11 +671,6 @@ These checks were not made, or rest on an estimate.
 Open items
 ==========
 
-* ``make signoff`` from a clean checkout at 12 slots passed on the layout
-  before run 024 (run 023). No clean build of the current layout is
-  recorded, and release 1.0 is not cut.
-* The hand-off views of run 026 were written from a working tree with one
-  changed file, so their manifest names no clean commit.
 * The pin map is not frozen. The abutting crossbar needs a fixed header pin
   order before the chip floorplan can rely on it.
 * The chip's bump plan is not yet known to match the bump array that the

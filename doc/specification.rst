@@ -663,12 +663,12 @@ it. This array stands for the chip's bump distribution above the stage.
 
 Each 128x64 macro counts 1.2 mW and each 256x64 macro 1.8 mW, added to the
 power of its typical-only view. The sustained workload gives 30.1 mW for
-each partition (run 115) and 137.4 mW for the stage (run 022), both
+each partition (run 115) and 137.4 mW for the stage (run 025), both
 estimates, about 4.8 W/mm2, four times the plan's first figure. The sign-off
 analysis at the top loads each partition copy at the middle of each of its
 M5 supply pins, so the width of those pins sets much of the top's drop. At
-these powers the partition drops 0.91% (run 115) and the top 1.74% (run
-022), on the worse rail of each.
+these powers the partition drops 0.91% (run 115) and the top 1.69% (run
+025), on the worse rail of each.
 
 
 Sizes and margins

@@ -38,3 +38,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 023-make-signoff-twelve-slots,2026-12-24,signoff,0.062,0.000,0.009,13,0,3648,21145
 024-top-global-route,2026-12-24,route,0.057,0.000,0.011,0,0,3705,21951
 025-top-signoff-no-overflow,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
+027-release-1.0,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
