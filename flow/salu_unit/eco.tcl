@@ -111,6 +111,34 @@ foreach inst [$block getInsts] {
 puts [format "ECO: hold buffers %.1f um2 of %.1f um2 of standard cells, %.1f%%" $hold_area $cell_area \
     [expr {100.0 * $hold_area / $cell_area}]]
 
+# Remove the array vias with tall M4 pads
+# Where an M5 strap overlaps a register array's M4 supply bar by only two cuts, the grid's via grows its
+# M4 pad to the bar's full 96 nm height, an even multiple of the M4 width, which breaks M4.W.3. The
+# sign-off's drc found them in windows that its default draw leaves out. Each bar keeps its vias to the
+# straps that cross it whole, whose M4 pads are 24 nm tall.
+set m4 [[ord::get_db_tech] findLayer M4]
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            foreach part [[$box getBlockVia] getBoxes] {
+                if {[$part getTechLayer] eq $m4 && [$part getDY] > [$m4 getWidth]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "ECO: removed $removed supply vias with an M4 pad taller than the M4 width"
+
 # Write the result as the fill stage of this flow variant
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
