@@ -39,3 +39,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 024-top-global-route,2026-12-24,route,0.057,0.000,0.011,0,0,3705,21951
 025-top-signoff-no-overflow,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
 027-release-1.0,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
+028-array-vias-m4,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
