@@ -59,12 +59,13 @@ The manifest ``build/handoff/MANIFEST`` lists each view with its corner or
 mode, the run and the commit it comes from, and whether the working tree had
 changes. Take views only from a manifest that names a clean commit.
 
-Release 1.0 is commit 6f4540c (run 027). ``make signoff`` from a clean
+Release 1.1 is commit 0599bf8 (run 029). ``make signoff`` from a clean
 checkout of it passed every step, ``signoff run --release`` gave SIGNOFF PASS
 at both levels with every release fault caught, and ``make handoff`` wrote
-the 23 views with a manifest that names that commit as clean. The views of
-run 026 are equal to them but for the dates in the GDS files, and their
-manifest names a working tree with one changed file.
+the 23 views with a manifest that names that commit as clean. Take the views
+of release 1.1. Release 1.0 (commit 6f4540c, run 027) has the same timing
+views, but its partition GDS, and so its assembled GDS, holds 44 supply vias
+whose M4 pads break M4.W.3 (run 028).
 
 The kit has one set of RC rules for all corners, so the SPEF files carry the
 same wires at SS and FF (46.05 pF of wire capacitance at both, run 025). The
@@ -644,8 +645,11 @@ These checks were not made, or rest on an estimate.
   ideal supplies at the feeds. No dynamic drop or current density was
   checked.
 * The sign-off drc draws a sample of 10 um windows, 58 of the top's 288 (run
-  025) and 36 of the partition's 48 (run 115). A marker outside the drawn
-  windows is not seen. No run has checked the whole assembled die.
+  025) and 36 of the partition's 48 (run 115), favouring those with more
+  wires. Six draws of the top on the release 1.1 layouts reached 126 of its
+  windows, and eight of the partition 47 of its 48 (run 029). A marker
+  outside the drawn windows is not seen. No run has checked the whole
+  assembled die.
 * The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device. The memories are taken as their
   LEF pins, and the top traces only to the partitions' pins, which the
