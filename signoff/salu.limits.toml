@@ -77,3 +77,8 @@ min = 4000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline frozen with the RTL: 238.68 x 119.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 28484.08
