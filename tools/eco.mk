@@ -1,0 +1,139 @@
+# ECO 1, saturating updates: the patched sources, the partition's ECO on release 1.1's routed database,
+# its views and checks, and the top assembled again with the new partition
+#
+# Included by the project's Makefile after tools/flow.mk, tools/unit_backend.mk and tools/salu_top.mk,
+# whose stamps, paths and layout commands it uses. Release 1.1's stages stay as they are; every result
+# here lands in folders of its own.
+
+ECO_PATCH := eco/saturate.patch
+ECO_ROOT := $(BUILD_ROOT)/eco
+ECO_TREE := $(ECO_ROOT)/tree
+ECO_UNIT_BUILD := $(BUILD_ROOT)/salu_unit_eco
+ECO_UNIT_RTL := $(addprefix $(ECO_TREE)/,$(UNIT_RTL))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+# Patched copy of the sources
+$(eval $(call stamp,$(ECO_ROOT)/stamps/tree,$(ECO_PATCH) $(ECO_SOURCES),))
+
+$(ECO_TREE)/patched: $(ECO_ROOT)/stamps/tree
+	@echo "Patching a copy of the sources with $(ECO_PATCH)"
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r rtl tb $(ECO_TREE)/
+	patch -s -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+.PHONY: eco-tree
+eco-tree: $(ECO_TREE)/patched
+
+# Synthesis of the patched partition, which the proofs and sign-off compare against
+ECO_SYNTH := $(ECO_UNIT_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/salu_unit.v
+$(eval $(call stamp,$(ECO_UNIT_BUILD)/stamps/synth,$(ECO_TREE)/patched tools/synth.tcl $(UNIT_CONSTRAINTS),$(THREADS)))
+
+$(ECO_NETLIST): $(ECO_UNIT_BUILD)/stamps/synth
+	@mkdir -p $(ECO_SYNTH)
+	@echo "Synthesizing the patched salu_unit"
+	$(SYNTH) tools/synth.tcl top salu_unit out $(ECO_SYNTH) sdc constraints/salu_unit.func.sdc \
+	  threads $(THREADS) files "$(ECO_UNIT_RTL)" > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH)/results.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# Patch points in release 1.1's routed netlist
+ECO_POINTS := $(ECO_UNIT_BUILD)/points.tcl
+TT_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*)))
+$(eval $(call stamp,$(ECO_UNIT_BUILD)/stamps/points,$(UNIT_FINAL_NETLIST) eco/find_points.py,))
+
+$(ECO_POINTS): $(ECO_UNIT_BUILD)/stamps/points
+	@echo "Finding the patch points in $(UNIT_FINAL_NETLIST)"
+	python3 eco/find_points.py --netlist $(UNIT_FINAL_NETLIST) --liberty $(TT_CELL_LIBS) --out $@.new \
+	  > $(ECO_UNIT_BUILD)/points.log 2>&1; status=$$?; grep -v '^Points: [a-z_0-9]*:' $(ECO_UNIT_BUILD)/points.log; \
+	  test $$status -eq 0 && mv $@.new $@
+
+# ECO on the routed partition
+# The patch round places and routes the new logic with every old cell locked. The repair round is
+# release 1.1's own ECO script, which repairs setup and hold with the specification's margins and
+# routes its changes. The final report and the GDS follow, as in release 1.1.
+ECO_UNIT_RESULTS := $(UNIT_BUILD)/flow/results/asap7/salu_unit/saturate
+ECO_UNIT_LOGS := $(UNIT_BUILD)/flow/logs/asap7/salu_unit/saturate
+ECO_UNIT_FLOW = $(UNIT_FLOW) FLOW_VARIANT=saturate
+$(eval $(call stamp,$(ECO_UNIT_BUILD)/stamps/layout,$(UNIT_ECO_RESULTS)/6_final.gds $(ECO_POINTS) $(UNIT_CONSTRAINTS) eco/saturate_unit.tcl flow/salu_unit/eco.tcl,$(THREADS)))
+
+$(ECO_UNIT_RESULTS)/6_final.gds: $(ECO_UNIT_BUILD)/stamps/layout
+	@echo "Running ECO 1 on the routed salu_unit"
+	rm -rf $(ECO_UNIT_RESULTS) $(ECO_UNIT_LOGS) $(UNIT_BUILD)/flow/reports/asap7/salu_unit/saturate
+	@mkdir -p $(ECO_UNIT_RESULTS)
+	ECO_START=$(UNIT_ECO_RESULTS)/6_final.odb ECO_POINTS=$(ECO_POINTS) $(ECO_UNIT_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/eco/saturate_unit.tcl RUN_LOG_NAME_STEM=6_saturate
+	UNIT_ECO_START=$(ECO_UNIT_RESULTS)/6_0_saturate.odb $(ECO_UNIT_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/salu_unit/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ECO_UNIT_FLOW) do-6_report do-gds
+	@grep -h '^ECO' $(ECO_UNIT_LOGS)/6_saturate.log $(ECO_UNIT_LOGS)/6_eco.log
+
+# Final DEF, GDS, netlist and parasitics of the ECO
+ECO_UNIT_FINAL := $(ECO_UNIT_BUILD)/final
+ECO_UNIT_DEF := $(ECO_UNIT_FINAL)/salu_unit.def
+ECO_UNIT_GDS := $(ECO_UNIT_FINAL)/salu_unit.gds
+ECO_UNIT_NETLIST := $(ECO_UNIT_FINAL)/salu_unit.v
+ECO_UNIT_SPEF := $(ECO_UNIT_FINAL)/salu_unit.spef
+
+$(ECO_UNIT_DEF) $(ECO_UNIT_GDS) $(ECO_UNIT_NETLIST) $(ECO_UNIT_SPEF) &: $(ECO_UNIT_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_UNIT_FINAL)
+	cp $(ECO_UNIT_RESULTS)/6_final.def $(ECO_UNIT_DEF)
+	cp $(ECO_UNIT_RESULTS)/6_final.gds $(ECO_UNIT_GDS)
+	cp $(ECO_UNIT_RESULTS)/6_final.v $(ECO_UNIT_NETLIST)
+	cp $(ECO_UNIT_RESULTS)/6_final.spef $(ECO_UNIT_SPEF)
+
+.PHONY: eco-unit
+eco-unit: $(ECO_UNIT_DEF) $(ECO_UNIT_GDS) $(ECO_UNIT_NETLIST) $(ECO_UNIT_SPEF)
+
+# Abstract and Liberty views of the ECO, one corner a session, and the abstract held to release 1.1's
+ECO_UNIT_VIEWS := $(ECO_UNIT_BUILD)/views
+ECO_UNIT_LEF := $(ECO_UNIT_VIEWS)/salu_unit.lef
+ECO_UNIT_LIBS := $(foreach corner,$(UNIT_CORNERS),$(ECO_UNIT_VIEWS)/salu_unit_$(corner).lib)
+
+$(ECO_UNIT_LEF) $(ECO_UNIT_LIBS) &: $(ECO_UNIT_RESULTS)/6_final.gds constraints/salu_unit.func.sdc flow/salu_unit/views.tcl
+	@mkdir -p $(ECO_UNIT_VIEWS)
+	@for corner in $(UNIT_CORNERS); do \
+	  echo "Writing the $$corner view of the ECO salu_unit"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(ECO_UNIT_VIEWS) SDC_NO_DRIVERS=1 $(ECO_UNIT_FLOW) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/salu_unit/views.tcl RUN_LOG_NAME_STEM=7_view_$$corner > /dev/null || exit 1; \
+	  grep '^View:' $(ECO_UNIT_LOGS)/7_view_$$corner.log; \
+	done
+
+.PHONY: eco-views eco-lef-compare
+eco-views: $(ECO_UNIT_LEF) $(ECO_UNIT_LIBS)
+
+eco-lef-compare: $(ECO_UNIT_LEF) $(UNIT_LEF)
+	@if cmp -s $(UNIT_LEF) $(ECO_UNIT_LEF); then echo "ECO abstract: PASS, identical to release 1.1's"; \
+	  else diff $(UNIT_LEF) $(ECO_UNIT_LEF) | head -20; echo "ECO abstract: FAIL, differs from release 1.1's"; exit 1; fi
+
+# Equivalence of the ECO netlist with the patched RTL
+ECO_EQUIVALENCE := $(BUILD_ROOT)/eq_unit_eco
+ECO_REFERENCE := $(ECO_EQUIVALENCE)/reference.v
+$(eval $(call stamp,$(ECO_UNIT_BUILD)/stamps/equivalence,$(ECO_UNIT_NETLIST) $(ECO_NETLIST) tools/eqcheck_unit.yaml,$(EQUIVALENCE_BUDGET)))
+
+$(ECO_REFERENCE): $(ECO_UNIT_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top salu_unit $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  -o $@ $(ECO_UNIT_RTL) > $(ECO_EQUIVALENCE)/reference.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIVALENCE)/reference.log; exit 1; }
+
+$(ECO_EQUIVALENCE)/eco/pass: $(ECO_UNIT_BUILD)/stamps/equivalence $(ECO_REFERENCE)
+	@echo "Proving the ECO salu_unit equal to the patched RTL"
+	rm -rf $(ECO_EQUIVALENCE)/eco && mkdir -p $(ECO_EQUIVALENCE)/eco/in
+	cp $(ECO_REFERENCE) $(ECO_REFERENCE).boxes $(ECO_EQUIVALENCE)/eco/in/
+	perl -0pe 's{^(module salu_unit\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}sme; s{^(\s*)output(.*) scan_out;}{$$1wire$$2 scan_out;}m' \
+	  $(ECO_UNIT_NETLIST) > $(ECO_EQUIVALENCE)/eco/in/netlist.v
+	cp -r $(ECO_SYNTH)/stages $(ECO_EQUIVALENCE)/eco/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  tools/eqcheck_unit.yaml > $(ECO_EQUIVALENCE)/eco/job.yaml
+	cd $(ECO_EQUIVALENCE)/eco && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
+	  status=$$?; tail -1 check.log; exit $$status
+	touch $@
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIVALENCE)/eco/pass
