@@ -10,7 +10,7 @@ ECO_ROOT := $(BUILD_ROOT)/eco
 ECO_TREE := $(ECO_ROOT)/tree
 ECO_UNIT_BUILD := $(BUILD_ROOT)/salu_unit_eco
 ECO_UNIT_RTL := $(addprefix $(ECO_TREE)/,$(UNIT_RTL))
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.v))
 
 # Patched copy of the sources
 $(eval $(call stamp,$(ECO_ROOT)/stamps/tree,$(ECO_PATCH) $(ECO_SOURCES),))
@@ -18,7 +18,7 @@ $(eval $(call stamp,$(ECO_ROOT)/stamps/tree,$(ECO_PATCH) $(ECO_SOURCES),))
 $(ECO_TREE)/patched: $(ECO_ROOT)/stamps/tree
 	@echo "Patching a copy of the sources with $(ECO_PATCH)"
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	cp -r rtl tb $(ECO_TREE)/
+	cp -r rtl tb models $(ECO_TREE)/
 	patch -s -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
@@ -52,6 +52,16 @@ $(ECO_POINTS): $(ECO_UNIT_BUILD)/stamps/points
 	python3 eco/find_points.py --netlist $(UNIT_FINAL_NETLIST) --liberty $(TT_CELL_LIBS) --out $@.new \
 	  > $(ECO_UNIT_BUILD)/points.log 2>&1; status=$$?; grep -v '^Points: [a-z_0-9]*:' $(ECO_UNIT_BUILD)/points.log; \
 	  test $$status -eq 0 && mv $@.new $@
+
+# The same search on a netlist named by ECO_POINTS_NETLIST, with nothing rebuilt
+ECO_POINTS_NETLIST ?= $(UNIT_FINAL_NETLIST)
+
+.PHONY: eco-points
+eco-points:
+	@mkdir -p $(ECO_UNIT_BUILD)/check
+	python3 eco/find_points.py --netlist $(ECO_POINTS_NETLIST) --liberty $(TT_CELL_LIBS) \
+	  --out $(ECO_UNIT_BUILD)/check/points.tcl > $(ECO_UNIT_BUILD)/check/points.log 2>&1; status=$$?; \
+	  grep -v '^Points: [a-z_0-9]*:' $(ECO_UNIT_BUILD)/check/points.log; exit $$status
 
 # ECO on the routed partition
 # The patch round places and routes the new logic with every old cell locked. The repair round is
@@ -107,7 +117,8 @@ $(ECO_UNIT_LEF) $(ECO_UNIT_LIBS) &: $(ECO_UNIT_RESULTS)/6_final.gds constraints/
 .PHONY: eco-views eco-lef-compare
 eco-views: $(ECO_UNIT_LEF) $(ECO_UNIT_LIBS)
 
-eco-lef-compare: $(ECO_UNIT_LEF) $(UNIT_LEF)
+eco-lef-compare:
+	@test -f $(UNIT_LEF) && test -f $(ECO_UNIT_LEF) || { echo "ECO abstract: FAIL, a view is missing"; exit 1; }
 	@if cmp -s $(UNIT_LEF) $(ECO_UNIT_LEF); then echo "ECO abstract: PASS, identical to release 1.1's"; \
 	  else diff $(UNIT_LEF) $(ECO_UNIT_LEF) | head -20; echo "ECO abstract: FAIL, differs from release 1.1's"; exit 1; fi
 
@@ -137,3 +148,72 @@ $(ECO_EQUIVALENCE)/eco/pass: $(ECO_UNIT_BUILD)/stamps/equivalence $(ECO_REFERENC
 
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_EQUIVALENCE)/eco/pass
+
+# Own checks of the ECO partition: final layout, clock report at SS and FF, scan shift through every
+# chain in the order of the ECO layout, and the whole sign-off
+# The checks read the built files as they stand and rebuild nothing, so that a damaged copy can be
+# checked; make signoff builds them first.
+.PHONY: eco-unit-final-check eco-unit-clock-report eco-unit-scan-shift eco-unit-signoff
+eco-unit-final-check:
+	$(MAKE) --no-print-directory unit-final-check UNIT_CHECK_DEF=$(ECO_UNIT_DEF)
+
+eco-unit-clock-report:
+	@for corner in slow fast; do \
+	  REPORT_CORNER=$$corner $(ECO_UNIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/salu_unit/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=7_clock_$$corner > /dev/null; status=$$?; \
+	  sed -n '/^Clock report/,$$p' $(ECO_UNIT_LOGS)/7_clock_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+eco-unit-scan-shift:
+	$(MAKE) --no-print-directory unit-scan-shift UNIT_CHECKS=$(ECO_UNIT_BUILD)/checks \
+	  UNIT_SCAN_DEF=$(ECO_UNIT_DEF) SCAN_NETLIST=$(ECO_UNIT_NETLIST)
+
+eco-unit-signoff: eco-unit eco-views eco-tree
+	signoff run signoff/salu_unit_eco.toml -j $(THREADS) --out build/signoff/salu_unit_eco
+
+# Function checks of the patched sources: four-state start and pin monitors
+.PHONY: eco-xprop eco-monitors
+eco-xprop: $(ECO_TREE)/patched
+	XPROP_WORK=$(ECO_ROOT)/xprop tools/xprop.sh $(ECO_TREE)
+
+eco-monitors: $(ECO_TREE)/patched
+	MONITORS_ROOT=$(ECO_TREE) MONITORS_WORK=$(ECO_ROOT)/monitors tools/monitors.sh
+
+# The top, unchanged, assembled again with the ECO partition
+# Its database, netlist and parasitics are release 1.1's. Each check of the top runs on the ECO
+# partition's netlist, parasitics, layout and views, with its results in a folder of its own.
+ECO_TOP_BUILD := $(BUILD_ROOT)/salu_eco
+ECO_TOP_GDS := $(ECO_TOP_BUILD)/salu.gds
+eco_top = $(MAKE) --no-print-directory -f tools/salu_top.mk SALU_THREADS=$(SALU_THREADS) SALU_CPUS=$(SALU_CPUS)
+
+$(ECO_TOP_GDS): $(ECO_UNIT_GDS) $(TOP_BUILD)/final/salu_top.gds flow/salu/assemble.py
+	@mkdir -p $(ECO_TOP_BUILD)
+	TOP_GDS=$(TOP_BUILD)/final/salu_top.gds UNIT_GDS=$(ECO_UNIT_GDS) ASSEMBLED_GDS=$@ \
+	  $(PYTHON_EXE) flow/salu/assemble.py
+
+.PHONY: eco-assemble eco-top-final-check eco-flat-timing eco-clock-report eco-top-scan-shift eco-top-signoff eco-ir-estimate
+eco-assemble: $(ECO_TOP_GDS)
+
+eco-top-final-check:
+	$(eco_top) salu-final-check SALU_CHECK_UNIT_LEF=$(ECO_UNIT_LEF)
+
+eco-flat-timing:
+	$(eco_top) salu-flat-timing FLAT_UNIT_NETLIST=$(ECO_UNIT_NETLIST) FLAT_UNIT_SPEF=$(ECO_UNIT_SPEF) \
+	  salu_flat=$(ECO_TOP_BUILD)/flat
+
+eco-clock-report:
+	$(eco_top) salu-clock-report FLAT_UNIT_NETLIST=$(ECO_UNIT_NETLIST) FLAT_UNIT_SPEF=$(ECO_UNIT_SPEF) \
+	  salu_flat=$(ECO_TOP_BUILD)/flat
+
+eco-top-scan-shift:
+	$(eco_top) salu-scan-shift SALU_SCAN_UNIT_NETLIST=$(ECO_UNIT_NETLIST) SALU_SCAN_UNIT_DEF=$(ECO_UNIT_DEF) \
+	  SALU_SCAN_UNIT_LEF=$(ECO_UNIT_LEF) salu_scan=$(ECO_TOP_BUILD)/scan
+
+eco-top-signoff: $(ECO_TOP_GDS) eco-views eco-tree
+	test -f build/signoff/salu_unit_eco/report.json
+	$(SALU_PIN) signoff run signoff/salu_eco.toml -j $(SALU_THREADS) --out build/signoff/salu_eco
+
+eco-ir-estimate:
+	$(eco_top) salu-ir-estimate IR_ESTIMATE_POWERS=$(BUILD_ROOT)/signoff/salu_eco/power/instances.tsv \
+	  IR_ESTIMATE_UNIT_REPORT=$(BUILD_ROOT)/signoff/salu_unit_eco/report.json salu_ir=$(ECO_TOP_BUILD)/ir

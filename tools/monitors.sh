@@ -4,6 +4,8 @@
 set -u
 
 repository=$(cd "$(dirname "$0")/.." && pwd)
+# MONITORS_ROOT names another tree of rtl/, models/ and tb/, such as a patched copy
+root=${MONITORS_ROOT:-$repository}
 work=${MONITORS_WORK:-$repository/build/tb/monitors}
 threads=${MONITORS_THREADS:-3}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -27,20 +29,20 @@ command -v poppy > /dev/null || stop "poppy not found"
 [ -f "$cells" ] || stop "ASAP7 sequential cell models not found at $cells"
 for file in rtl/salu_pkg.sv rtl/salu_regfile.sv rtl/salu_clock_gate.sv tb/salu_model.sv tb/salu_tb.sv \
     tb/salu_monitors.sv; do
-  [ -f "$repository/$file" ] || stop "$file missing"
+  [ -f "$root/$file" ] || stop "$file missing"
 done
 
 # list the sources, package first and monitors last
 mkdir -p "$work" || stop "cannot create $work"
 list=$work/files.f
 {
-  echo "$repository/rtl/salu_pkg.sv"
-  ls "$repository"/rtl/*.sv | grep -v '/salu_pkg\.sv$'
-  ls "$repository"/models/*.v
+  echo "$root/rtl/salu_pkg.sv"
+  ls "$root"/rtl/*.sv | grep -v '/salu_pkg\.sv$'
+  ls "$root"/models/*.v
   echo "$cells"
-  echo "$repository/tb/salu_model.sv"
-  echo "$repository/tb/salu_tb.sv"
-  echo "$repository/tb/salu_monitors.sv"
+  echo "$root/tb/salu_model.sv"
+  echo "$root/tb/salu_tb.sv"
+  echo "$root/tb/salu_monitors.sv"
 } > "$list"
 echo "monitors: $(wc -l < "$list") source files, ${#runs[@]} runs on $threads threads, logs in $work"
 
