@@ -19,21 +19,26 @@ include tools/eco.mk
 help:
 	@echo "make test        what CI runs: function checks, pin monitors, the partition through placement, early sign-off"
 	@echo "make function    sign-off lock, design, bench, coverage and mutants at both levels"
+	@echo "make function-eco the same checks of the partition's ECO 1 configuration, on the patched sources"
 	@echo "make unit-ci     partition: synthesis, floorplan, placement, checks, equivalence"
 	@echo "make unit-final  partition: clock tree, routing, ECO, GDS (unit-views, unit-signoff after it)"
 	@echo "make early       early sign-off of both levels' constraints"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make xprop       four-state start simulation"
 	@echo "make monitors    testbench runs with the pin monitors bound into the RTL"
-	@echo "make signoff     every level to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make signoff     every level to GDS, ECO 1 included, the sign-off command and the own checks (outside CI)"
 	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
 	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function function-unit function-top
+.PHONY: function function-unit function-top function-eco
 function: function-unit function-top
+
+# The same checks of the partition's ECO configuration, on the patched sources
+function-eco: eco-tree
+	$(SIGNOFF) run signoff/salu_unit_eco.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_unit_eco
 
 function-unit:
 	$(SIGNOFF) run signoff/salu_unit.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_unit
@@ -68,14 +73,20 @@ monitors:
 
 # What CI runs
 .PHONY: test
-test: function monitors unit-ci early
+test: function function-eco monitors unit-ci early
 
-# Every level from the RTL to GDS, then the sign-off command and the project's own checks
+# Every level from the RTL to GDS, ECO 1 included, then the sign-off command and the project's own checks
 # The partition comes first: the top is built on its views and its sign-off reads the partition's run.
 # Every step runs even when an earlier check fails, and the failing steps are listed at the end. The
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
 SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-scan-shift xprop monitors \
-  salu-backend salu-final-check salu-flat-timing salu-clock-report salu-scan-shift salu-signoff salu-ir-estimate
+  salu-backend salu-final-check salu-flat-timing salu-clock-report salu-scan-shift salu-signoff salu-ir-estimate \
+  $(ECO_SIGNOFF_STEPS)
+
+# ECO 1 on release 1.1's layouts, then its sign-off at both levels and the own checks on the ECO layouts
+ECO_SIGNOFF_STEPS ?= eco-unit-signoff eco-lef-compare eco-equivalence eco-unit-final-check eco-unit-clock-report \
+  eco-unit-scan-shift eco-xprop eco-monitors eco-assemble eco-top-final-check eco-flat-timing eco-clock-report \
+  eco-top-scan-shift eco-top-signoff eco-ir-estimate
 SIGNOFF_TOP_CPUS ?= 0-7
 
 .PHONY: signoff

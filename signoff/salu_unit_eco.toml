@@ -1,0 +1,148 @@
+# Surat-SALU stateful unit partition after ECO 1 (saturating updates)
+include = "signoff/salu_unit.limits.toml"
+design = "designs/salu_unit_eco.json"
+patience = 2
+
+[files]
+synth = "build/salu_unit_eco/synth/salu_unit.v"
+def = "build/salu_unit_eco/final/salu_unit.def"
+gds = "build/salu_unit_eco/final/salu_unit.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/salu_unit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/salu_unit.shift.sdc"]
+
+# Partition budgets, derived in the specification's section on port budgets
+[[timing.port]]
+name = "pkt_*"
+modes = ["func"]
+input_ns = [-0.05, 0.45]
+
+[[timing.port]]
+name = "cp_*"
+modes = ["func"]
+input_ns = [-0.05, 0.45]
+output_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.05, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# The action RAM stands in the top's RTL, which is the partition's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Outline of release 1.1
+# The die is 76.734 x 53.73 um, as the specification's section "RTL freeze" declares.
+[[goal]]
+figure = "die_area_um2"
+max = 4122.92
+
+# Power of the sustained workload, which gives the activity of the register arrays too
+[power]
+workload = "test=workload"
+
+# Release 1.1's layout, which the ECO keeps
+[frozen]
+start = "build/salu_unit/final/salu_unit.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "eco1_*",
+  "u_read.read_saturate*",
+  "u_update.update_word*",
+  "u_update.array_word*",
+  "u_read.read_instruction[34]",
+  "u_read.read_instruction[41]",
+  "u_read.read_instruction[42]",
+  "u_read.read_instruction[52]",
+  "u_read.read_instruction[59]",
+  "u_read.read_instruction[60]",
+  "u_read.read_instruction[70]",
+  "u_read.read_instruction[77]",
+  "u_read.read_instruction[78]",
+  "u_read.read_instruction[88]",
+  "u_read.read_instruction[95]",
+  "u_read.read_instruction[96]",
+  "u_store.g_slot[5].condition[4]",
+  "u_store.g_slot[5].condition[13]",
+  "u_store.g_slot[5].condition[14]",
+]
+reason = "ECO 1 adds the saturate flag registers and the fill logic (eco1_*), and its repair round resizes and buffers the cells listed"
+
+# Own checks of the ECO partition, each planted with its bad input from tests/cases
+[[fault]]
+name = "eco_points_no_adders"
+build = "python3 tests/cases/drop_adders.py build/salu_unit/final/salu_unit.v"
+command = "make eco-points"
+says = "Points: FAIL"
+needs = ["build/salu_unit/final/salu_unit.v"]
+release = true
+
+[[fault]]
+name = "eco_abstract_pin_moved"
+build = "python3 tests/cases/shift_lef_pin.py build/salu_unit_eco/views/salu_unit.lef res_valid"
+command = "make eco-lef-compare"
+says = "ECO abstract: FAIL"
+needs = ["build/salu_unit/views/salu_unit.lef", "build/salu_unit_eco/views/salu_unit.lef"]
+release = true
+
+[[fault]]
+name = "eco_final_check_slvt"
+build = "python3 tests/cases/swap_to_slvt.py build/salu_unit_eco/final/salu_unit.def"
+command = "make eco-unit-final-check"
+says = "Final check: SLVT share FAIL"
+needs = ["build/salu_unit_eco/final/salu_unit.def"]
+release = true
+
+[[fault]]
+name = "eco_scan_shift_cut"
+build = "python3 tests/cases/cut_scan_link.py build/salu_unit_eco/final/salu_unit.v 300"
+command = "make eco-unit-scan-shift"
+says = "SCAN FAIL"
+needs = ["build/salu_unit_eco/final/salu_unit.def", "build/salu_unit_eco/final/salu_unit.v"]
+release = true
+
+[[fault]]
+name = "eco_monitors_store_reads_array"
+patch = "tests/cases/store_reads_array.patch"
+command = "make eco-monitors"
+says = "MONITORS FAIL"
+release = true
