@@ -192,3 +192,64 @@ stands, or says that the run has not been made yet.
      - ``presetn`` must be low for at least 4 ``pclk`` cycles.
      - handshake model, testbench resets run at that length
      - passed
+
+ECO 1 review
+============
+
+The plan of ECO 1 (saturating updates, release 1.2) was reviewed against the
+requirements and the plan alone, by working the saturation's boundary
+cases, the forwarding of a saturated word and the loop's depth through it.
+Those held. Rows E1 to E3 are the faults that the review showed, and the
+plan was fixed for each. The status column gives the outcome of the ECO's
+own runs (run 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - A new flag flop clocked from the nearest leaf, behind another clock
+       gate (the instruction store's, which opens only on a configuration
+       write), keeps a stale flag: h = 0xFFFF_FFF0 and x = 0x20 on code 10,
+       then the slot rewritten with a word that does not saturate
+       (0x0000_0010). A memory tap 40 to 50 ps early would also cost hold.
+     - serious
+     - Each new flop is clocked from the leaf net of the register that it
+       extends (the operation's add flag in ``read_instruction``, on the
+       ungated tree), never from a gate or a memory tap.
+     - equivalence of the ECO netlist with the patched RTL; testbench
+       saturate run (code 10 and 11 packets after each slot rewrite) on
+       the RTL and, by the sign-off's gate simulation, on the ECO netlist;
+       clock report and scan shift on the ECO layout
+     - passed
+   * - E2
+     - Placing the new cells deletes fillers, and the repair changes
+       existing masters, so a ``[frozen]`` table that excepts only new
+       cells fails. A new pin under an existing wire can't be reached if
+       only the changed nets are routed again.
+     - minor
+     - The ECO removes and refills the fillers as steps of its own, and
+       the frozen check leaves fillers out. The cells that the repair
+       resized are listed in the ECO configuration. Every net whose pins
+       changed loses its wires before the router runs.
+     - the ECO sign-off's frozen check; the detailed route's violation
+       count
+     - passed
+   * - E3
+     - Stitching the new flops into the nearest chain lengthens a
+       partition chain, which passes unchanged to top ports four times. A
+       chain near 800 flops would then pass the limit, and the top's scan
+       description would be stale.
+     - minor
+     - The ECO stitches into the shorter chain (767 to 771 flops) and
+       prints every chain's length. The top's chain order is read from the
+       ECO partition's layout.
+     - scan shift test of both levels and final layout check on the ECO
+       layouts
+     - passed

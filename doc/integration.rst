@@ -67,6 +67,81 @@ of release 1.1. Release 1.0 (commit 6f4540c, run 027) has the same timing
 views, but its partition GDS, and so its assembled GDS, holds 44 supply vias
 whose M4 pads break M4.W.3 (run 028).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, which makes update codes 10 and 11
+the unsigned saturating add and subtract (*Surat-SALU interface*, update
+operations). The change is an ECO on release 1.1's routed partition
+(*Surat-SALU specification*, "ECO 1: saturating updates"), and ``make
+eco-handoff`` writes its views into ``build/handoff_eco/`` as ``make handoff``
+does for release 1.1.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - Partition GDS, netlist, SPEF
+     - New: 197 cells added (180 of the ECO, 17 hold buffers of its repair)
+       and 11 resized. No cell of release 1.1 moved or was removed.
+   * - Partition LEF abstract
+     - None: the file is the same, byte for byte, so the outline, the pins
+       and the blockages are those of release 1.1.
+   * - Partition Liberty
+     - New. The port timing changed as the table below gives.
+   * - Partition SDC
+     - None.
+   * - Top GDS alone, top netlist and SPEF
+     - None: the top's layout is release 1.1's.
+   * - Assembled stage GDS
+     - New: the top's stream with the ECO partition in its four copies.
+   * - Stage LEF abstract, stage SDC
+     - None.
+   * - Stage Liberty, clock reports
+     - New, written from the ECO partition's views and layout.
+
+.. list-table:: Largest change of any value in the partition's Liberty tables, release 1.1 to 1.2 (run 032)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - SS
+     - FF
+     - Where
+   * - ``pkt_*``
+     - 36.8 ps
+     - 17.2 ps
+     - setup of ``pkt_index[1]``
+   * - ``cp_*``
+     - 36.2 ps
+     - 16.9 ps
+     - setup of ``cp_addr[1]``
+   * - ``res_*``
+     - 5.4 ps
+     - 1.9 ps
+     - clock to ``res_data[3]``
+   * - ``scan_*``, ``rst_n``
+     - 3.8 ps
+     - 1.7 ps
+     - setup of ``scan_en``
+   * - ``clk``
+     - 51.4 ps
+     - 1.9 ps
+     - minimum period, from the same-index loop
+
+Of the partition's 326 pins, 18 changed by more than 5 ps somewhere in their
+tables at SS and 13 at FF. At FF all 13 are inputs, and at SS the same 13
+with ``clk``, ``res_data[3]`` and three ``cp_rdata`` bits. The inputs' setup
+rose by about the same amount across each table, as a hold buffer or a
+resized cell on the way to the first register gives. The
+ECO's repair round, which is release 1.1's own, added 17 hold buffers where
+hold was met narrowly and resized 11 cells. The ``clk`` row is the partition's
+own worst path, the same-index loop, and does not reach a port. The
+partition's port budgets and flat timing of both levels pass on the ECO
+layouts (run 032).
+
 The kit has one set of RC rules for all corners, so the SPEF files carry the
 same wires at SS and FF (46.05 pF of wire capacitance at both, run 025). The
 kit's memories have no layout, so the assembled GDS holds the two

@@ -667,6 +667,10 @@ In each half, update 0 applies if it is enabled, otherwise update 1 applies
 if it is enabled, otherwise the half keeps its old value. Both compares use
 the old word. The word is written back in every case.
 
+Codes 10 and 11 saturate instead of wrapping. A saturated half is an
+ordinary new value: a younger packet on the same word reads it through the
+forwarding path, the array stores it, and a control-plane read returns it.
+
 .. list-table:: Compare sources (``c*_src_a``, ``c*_src_b``)
    :header-rows: 1
    :widths: 16 84
@@ -735,7 +739,13 @@ the old word. The word is written back in every case.
      - h XOR x
    * - 9
      - x
-   * - 10 to 15
+   * - 10
+     - h + x, or 0xFFFF_FFFF when the sum carries out of 32 bits (added in
+       release 1.2; h in release 1.1)
+   * - 11
+     - h - x, or 0 when x is greater than h, unsigned (added in release 1.2;
+       h in release 1.1)
+   * - 12 to 15
      - h
 
 .. list-table:: Operand select (``operand0``, ``operand1``)

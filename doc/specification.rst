@@ -70,8 +70,9 @@ table. Each compare picks two sources among ``old.lo``, ``old.hi``, A, B,
 ``imm.lo`` and ``imm.hi``, and an operator among equal, not equal, and
 signed and unsigned less-than and greater-or-equal. The two update words,
 one for each half, each hold two update operations (add, subtract, signed
-and unsigned min and max, AND, OR, XOR and set) with an operand select and a
-4-entry enable table indexed by the two compare results. In each half the
+and unsigned min and max, AND, OR, XOR and set, and from release 1.2 the
+unsigned saturating add and subtract) with an operand select and a 4-entry
+enable table indexed by the two compare results. In each half the
 first enabled update applies, and a half with none enabled keeps its value.
 The result select picks an old or new half, A, B or an immediate, and the
 predicate table gives the predicate. Every active packet writes its word
@@ -871,6 +872,119 @@ where slack is under its margin, and repairs up to it.
      - 2.1 ps
      - 2 ps
      - 5 ps
+
+
+ECO 1: saturating updates
+=========================
+
+Release 1.2 is release 1.1 with one functional change. Update codes 10 and
+11 become the unsigned saturating add and subtract of *Surat-SALU
+interface* (update operations). Only ``salu_unit`` changes, and the change
+is made as an ECO on release 1.1's routed partition. The partition's
+outline, pins and abstract, the top's RTL and layout, the ports, the
+latency of 8 cycles and the throughput are those of release 1.1.
+
+Release 1.1's RTL and scripts stay as they are, so ``make`` still rebuilds
+and signs off release 1.1. The RTL, reference-model and testbench change is
+the patch ``eco/saturate.patch``, which ``make`` applies to a copy of the
+sources under ``build/eco/tree``.
+
+RTL change
+----------
+
+The decoder sets the add flag for codes 0 and 10, the subtract flag for
+codes 1 and 11 and the keep flag for codes 12 to 15, and decodes a
+saturate flag for codes 10 and 11 beside the other operation flags. The
+read stage registers the four saturate flags, one for each update
+operation, in ``read_saturate`` beside ``read_instruction``. Each update
+operation's adder already gives the min and max compare by its carry out.
+Code 10 takes all ones when that carry is 1, and code 11 takes zero when
+it is 0, in front of the update select, so the saturation has the depth of
+the min and max select and the same-index loop gains no stage.
+
+Layout change
+-------------
+
+``eco/saturate_unit.tcl`` works on release 1.1's routed partition database.
+The routed netlist keeps the RTL's register names but none of its gate or
+net names, so ``eco/find_points.py`` first finds the nets that the patch
+needs by their function: it simulates the netlist from random register
+values, 256 vectors at once, and matches every net against each adder's
+carry and sum bits and the selected slot's code bits. Three of the 128 sum
+bits have no net of their own, and the sum bit gated by the add and
+subtract flags stands in for them. The patch then takes these steps:
+
+#. Remove the fillers and open the incremental global route.
+#. Split codes 10 and 11 off the old keep flag's next state, and change
+   the next state of the add, subtract and keep flags to match.
+#. Add the four ``read_saturate`` flops. Each is clocked from the leaf net
+   of the add flag that it extends, on the ungated tree, and never from a
+   memory tap or another clock gate, and takes that flag's scan enable.
+#. For each operation, drive each fill signal (ones, zeros and their
+   complements, from the carry and the code flag) from one strong gate, and
+   put one gate on each sum bit that fills it.
+#. Place each new cell at the mean place of the cells on its nets and
+   legalize it into free sites, with every old cell locked. The script
+   fails if an old cell moved.
+#. Stitch each new flop into the shorter chain, after the chain flop
+   nearest to it.
+#. Remove the wires of every net whose pins changed, route globally and in
+   detail, and put the fillers back.
+
+Release 1.1's own ECO round (``flow/salu_unit/eco.tcl``) then repairs setup
+and hold on the extracted layout with the margins of "ECO margins", and the
+final report and the GDS follow as in release 1.1.
+
+.. list-table:: ECO 1 on the partition (run 032)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.1
+     - ECO 1
+   * - Placed standard cells
+     - 7,796
+     - 7,993
+   * - Cells added by the patch and by the repair
+     - \-
+     - 180 and 17
+   * - Cells resized by the repair
+     - \-
+     - 11
+   * - Flops, chain 0 and chain 1
+     - 768 and 767
+     - 768 and 771
+   * - Setup at SS, flow extraction
+     - 52.3 ps
+     - 5.9 ps
+   * - Hold at FF, flow extraction
+     - 13.8 ps
+     - 13.8 ps
+
+The same-index loop is the worst path after the patch, as before it: the
+fill of a sum bit waits for the adder's carry out and adds one gate to the
+bit's path. Setup read -16.1 ps after the patch round and +5.9 ps after the
+repair round, which resized 11 cells.
+
+Scan chains
+-----------
+
+The partition's chain 1 grows from 767 to 771 flops, and chain 0 stays at
+768. Both pass unchanged to the top's ports in all four copies, so the
+top's chains from the partitions hold 768 and 771 flops, and its own
+chains are unchanged (at most 759). Every chain stays within 800 flops.
+
+Sign-off of the ECO
+-------------------
+
+Each level has its own ECO configuration (``signoff/salu_unit_eco.toml``
+and ``signoff/salu_eco.toml``). Each includes the same locked limits and
+targets, takes the patched sources and testbench, and has a ``[frozen]``
+table that starts from release 1.1's layout. The partition's table excepts
+the new cells, the registers whose next state the change redefines (the
+update and array word registers and the add, subtract and keep flags) and
+the three chain flops that follow the new flops. The top's excepts nothing.
+The equivalence checker proves the ECO netlist equal to the patched RTL.
 
 
 Decisions

@@ -80,6 +80,22 @@ max = 4122.92
 [power]
 workload = "test=workload"
 
+# Cells that the repair round changed, which the logic check allows without an entry
+# Written by eco/compare_cells.py from release 1.1's and the ECO's DEF (run 032); paste its output here.
+# Resized (11):
+#   _07061_ INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
+#   _07093_ OA22x2_ASAP7_75t_R -> OA22x2_ASAP7_75t_L
+#   _07597_ NAND2x1_ASAP7_75t_R -> NAND2xp33_ASAP7_75t_R
+#   _07751_ AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L
+#   _07752_ AO221x1_ASAP7_75t_R -> AO221x1_ASAP7_75t_L
+#   _08280_ OA21x2_ASAP7_75t_SL -> OA21x2_ASAP7_75t_R
+#   _08606_ AO221x1_ASAP7_75t_R -> AO221x1_ASAP7_75t_L
+#   u_read.read_a\[9\]$_DFF_P_ SDFHx3_ASAP7_75t_R -> SDFHx2_ASAP7_75t_L
+#   u_read.read_instruction\[77\]$_DFF_P_ SDFHx1_ASAP7_75t_R -> SDFHx1_ASAP7_75t_L
+#   u_update.array_word\[15\]$_DFF_P_ SDFHx1_ASAP7_75t_R -> SDFHx2_ASAP7_75t_R
+#   u_update.update_word\[15\]$_DFF_P_ SDFHx1_ASAP7_75t_R -> SDFHx2_ASAP7_75t_R
+# Hold buffers added (17): hold2331 to hold2347
+
 # Release 1.1's layout, which the ECO keeps
 [frozen]
 start = "build/salu_unit/final/salu_unit.def"
