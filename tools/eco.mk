@@ -217,3 +217,40 @@ eco-top-signoff: $(ECO_TOP_GDS) eco-views eco-tree
 eco-ir-estimate:
 	$(eco_top) salu-ir-estimate IR_ESTIMATE_POWERS=$(BUILD_ROOT)/signoff/salu_eco/power/instances.tsv \
 	  IR_ESTIMATE_UNIT_REPORT=$(BUILD_ROOT)/signoff/salu_unit_eco/report.json salu_ir=$(ECO_TOP_BUILD)/ir
+
+# Hand-off views of release 1.2
+# The hand-off reads a build folder laid out as release 1.1's, so this one links the ECO partition's
+# layouts and views and the top's unchanged layout, with the assembled stream of the ECO, into that
+# shape, and then writes the views of both levels from it.
+ECO_HANDOFF_SOURCE := $(ECO_ROOT)/release
+ECO_HANDOFF_OUT ?= $(BUILD_ROOT)/handoff_eco
+
+.PHONY: eco-handoff
+eco-handoff:
+	rm -rf $(ECO_HANDOFF_SOURCE)
+	@mkdir -p $(ECO_HANDOFF_SOURCE)/salu_unit/flow/results/asap7/salu_unit $(ECO_HANDOFF_SOURCE)/salu/final
+	ln -s $(ECO_UNIT_RESULTS) $(ECO_HANDOFF_SOURCE)/salu_unit/flow/results/asap7/salu_unit/eco
+	ln -s $(ECO_UNIT_FINAL) $(ECO_HANDOFF_SOURCE)/salu_unit/final
+	for file in salu_top.gds salu.odb salu.spef salu.v; do ln -s $(TOP_BUILD)/final/$$file $(ECO_HANDOFF_SOURCE)/salu/final/$$file; done
+	ln -s $(ECO_TOP_GDS) $(ECO_HANDOFF_SOURCE)/salu/final/salu.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_HANDOFF_SOURCE) HANDOFF_OUT=$(ECO_HANDOFF_OUT) \
+	  HANDOFF_UNIT_RUN="$(HANDOFF_UNIT_RUN)" HANDOFF_TOP_RUN="$(HANDOFF_TOP_RUN)"
+
+# Picture of the ECO partition, with the cells that the ECO added
+ECO_PICTURES := $(ECO_UNIT_BUILD)/pictures
+eco_picture_env = PICTURE_DEF=$(ECO_UNIT_DEF) PICTURE_MARKS=$(ECO_PICTURES)/salu_unit_eco.marks \
+  PICTURE_NEW_CELLS=$(ECO_PICTURES)/cells.txt \
+  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef"
+
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO_PICTURES)
+	python3 eco/compare_cells.py $(UNIT_FINAL_DEF) $(ECO_UNIT_DEF) > $(ECO_PICTURES)/cells.txt
+	@head -1 $(ECO_PICTURES)/cells.txt
+	$(eco_picture_env) openroad -no_init -no_splash -exit eco/picture_marks.tcl \
+	  > $(ECO_PICTURES)/salu_unit_eco.log 2>&1 || { tail -20 $(ECO_PICTURES)/salu_unit_eco.log; exit 1; }
+	$(eco_picture_env) PICTURE_LAYERS="M1 M2 M3 M4 M5" PICTURE_PNG=$(ECO_PICTURES)/salu_unit_eco.png \
+	  $(PYTHON_EXE) flow/layout_picture.py >> $(ECO_PICTURES)/salu_unit_eco.log 2>&1 \
+	  || { tail -20 $(ECO_PICTURES)/salu_unit_eco.log; exit 1; }
+	@grep '^Picture' $(ECO_PICTURES)/salu_unit_eco.log
