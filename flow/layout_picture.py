@@ -17,6 +17,8 @@ STYLES = {
     "result_register": {"fill": 0xff9a3c, "frame": 0xff9a3c},
     "clock": {"fill": 0xfff0a0, "frame": 0xfff0a0},
     "trunk": {"fill": 0xffc800, "frame": 0xffc800, "width": 4},
+    "eco_cell": {"fill": 0x00e5ff, "frame": 0x00e5ff, "width": 3},
+    "eco_hold": {"fill": 0xff4fd8, "frame": 0xff4fd8, "width": 3},
 }
 ROUTING = {
     "M1": 0x50605a, "M2": 0x485a66, "M3": 0x52685c, "M4": 0x625e4a, "M5": 0x624e5e,
