@@ -192,8 +192,13 @@ $(ECO_TOP_GDS): $(ECO_UNIT_GDS) $(TOP_BUILD)/final/salu_top.gds flow/salu/assemb
 	TOP_GDS=$(TOP_BUILD)/final/salu_top.gds UNIT_GDS=$(ECO_UNIT_GDS) ASSEMBLED_GDS=$@ \
 	  $(PYTHON_EXE) flow/salu/assemble.py
 
+# The top's layout of release 1.2 is a copy of release 1.1's, which its sign-off holds to the original
+$(ECO_TOP_BUILD)/salu.def: $(TOP_BUILD)/final/salu.def
+	@mkdir -p $(ECO_TOP_BUILD)
+	cp $< $@
+
 .PHONY: eco-assemble eco-top-final-check eco-flat-timing eco-clock-report eco-top-scan-shift eco-top-signoff eco-ir-estimate
-eco-assemble: $(ECO_TOP_GDS)
+eco-assemble: $(ECO_TOP_GDS) $(ECO_TOP_BUILD)/salu.def
 
 eco-top-final-check:
 	$(eco_top) salu-final-check SALU_CHECK_UNIT_LEF=$(ECO_UNIT_LEF)
@@ -210,7 +215,7 @@ eco-top-scan-shift:
 	$(eco_top) salu-scan-shift SALU_SCAN_UNIT_NETLIST=$(ECO_UNIT_NETLIST) SALU_SCAN_UNIT_DEF=$(ECO_UNIT_DEF) \
 	  SALU_SCAN_UNIT_LEF=$(ECO_UNIT_LEF) salu_scan=$(ECO_TOP_BUILD)/scan
 
-eco-top-signoff: $(ECO_TOP_GDS) eco-views eco-tree
+eco-top-signoff: $(ECO_TOP_GDS) $(ECO_TOP_BUILD)/salu.def eco-views eco-tree
 	test -f build/signoff/salu_unit_eco/report.json
 	$(SALU_PIN) signoff run signoff/salu_eco.toml -j $(SALU_THREADS) --out build/signoff/salu_eco
 
