@@ -76,6 +76,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 figure = "die_area_um2"
 max = 4122.92
 
+# Targets of the specification that the sign-off command measures at this level
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.6
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.1
+
+[[goal]]
+figure = "bench_updates_per_kcycle"
+min = 4000
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 8
+
 # Power of the sustained workload, which gives the activity of the register arrays too
 [power]
 workload = "test=workload"
