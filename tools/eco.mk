@@ -169,7 +169,7 @@ eco-unit-scan-shift:
 	$(MAKE) --no-print-directory unit-scan-shift UNIT_CHECKS=$(ECO_UNIT_BUILD)/checks \
 	  UNIT_SCAN_DEF=$(ECO_UNIT_DEF) SCAN_NETLIST=$(ECO_UNIT_NETLIST)
 
-eco-unit-signoff: eco-unit eco-views eco-tree
+eco-unit-signoff: eco-unit eco-views eco-tree $(ECO_NETLIST)
 	signoff run signoff/salu_unit_eco.toml -j $(THREADS) --out build/signoff/salu_unit_eco
 
 # Function checks of the patched sources: four-state start and pin monitors
