@@ -168,7 +168,7 @@ release = true
 [[fault]]
 name = "eco_final_check_slvt"
 build = "python3 tests/cases/swap_to_slvt.py build/salu_unit_eco/final/salu_unit.def"
-command = "make eco-unit-final-check"
+command = "make unit-final-check UNIT_CHECK_DEF=build/salu_unit_eco/final/salu_unit.def"
 says = "Final check: SLVT share FAIL"
 needs = ["build/salu_unit_eco/final/salu_unit.def"]
 release = true
@@ -176,7 +176,7 @@ release = true
 [[fault]]
 name = "eco_scan_shift_cut"
 build = "python3 tests/cases/cut_scan_link.py build/salu_unit_eco/final/salu_unit.v 300"
-command = "make eco-unit-scan-shift"
+command = "make unit-scan-shift UNIT_SCAN_DEF=build/salu_unit_eco/final/salu_unit.def SCAN_NETLIST=build/salu_unit_eco/final/salu_unit.v"
 says = "SCAN FAIL"
 needs = ["build/salu_unit_eco/final/salu_unit.def", "build/salu_unit_eco/final/salu_unit.v"]
 release = true
