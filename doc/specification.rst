@@ -983,8 +983,12 @@ targets, takes the patched sources and testbench, and has a ``[frozen]``
 table that starts from release 1.1's layout. The partition's table excepts
 the new cells, the registers whose next state the change redefines (the
 update and array word registers and the add, subtract and keep flags) and
-the three chain flops that follow the new flops. The top's excepts nothing.
-The equivalence checker proves the ECO netlist equal to the patched RTL.
+the three chain flops that follow the new flops. The top's layout of release
+1.2 is a copy of release 1.1's, and the sign-off command refuses a start
+that is the final layout itself, so the top's table starts from release
+1.1's final netlist of the top, keeps its ports, netlist, clock tree and
+logic, and excepts nothing. The equivalence checker proves the ECO netlist
+equal to the patched RTL.
 
 
 Decisions

@@ -42,3 +42,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 028-array-vias-m4,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
 029-release-1.1,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
 032-eco1-saturating-updates,2026-12-24,signoff,0.016,0.000,0.013,0,0,1225,7993
+033-release-1.2,2026-12-25,signoff,0.126,0.000,0.011,0,0,3705,21951
