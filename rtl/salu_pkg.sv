@@ -41,6 +41,8 @@ package salu_pkg;
   localparam logic [3:0] UPDATE_OR = 4'd7;
   localparam logic [3:0] UPDATE_XOR = 4'd8;
   localparam logic [3:0] UPDATE_SET = 4'd9;
+  localparam logic [3:0] UPDATE_SATURATING_ADD = 4'd10;
+  localparam logic [3:0] UPDATE_SATURATING_SUBTRACT = 4'd11;
 
   // Update operands
   localparam logic [1:0] OPERAND_A = 2'd0;

@@ -60,6 +60,7 @@ module salu_unit
   logic [31:0] read_b;
   logic [63:0] read_immediate;
   instruction_t read_instruction;
+  logic [3:0] read_saturate;
 
   // Update and write-back stages
   logic update_control;
@@ -163,7 +164,8 @@ module salu_unit
     .read_a              (read_a),
     .read_b              (read_b),
     .read_immediate      (read_immediate),
-    .read_instruction    (read_instruction)
+    .read_instruction    (read_instruction),
+    .read_saturate       (read_saturate)
   );
 
   salu_unit_update u_update (
@@ -181,6 +183,7 @@ module salu_unit
     .read_b              (read_b),
     .read_immediate      (read_immediate),
     .read_instruction    (read_instruction),
+    .read_saturate       (read_saturate),
     .update_control      (update_control),
     .update_write        (update_write),
     .update_index        (update_index),

@@ -3,6 +3,7 @@ module salu_unit_alu
   import salu_pkg::*;
 (
   input  instruction_t instruction,
+  input  logic [3:0]   saturate,
   input  logic [63:0]  old_word,
   input  logic [31:0]  operand_a,
   input  logic [31:0]  operand_b,
@@ -55,8 +56,9 @@ module salu_unit_alu
   endfunction
 
   // Apply one update
-  // One adder serves add, subtract and the min and max compare. Its carry out is the compare.
-  function automatic logic [31:0] apply(operation_t operation, logic [31:0] held, logic [3:0][31:0] values);
+  // One adder serves add, subtract, the min and max compare and the saturation. Its carry out is the
+  // compare, the overflow of a saturating add and, inverted, the underflow of a saturating subtract.
+  function automatic logic [31:0] apply(operation_t operation, logic clamp, logic [31:0] held, logic [3:0][31:0] values);
     logic [31:0] operand;
     logic [31:0] flip;
     logic invert;
@@ -64,6 +66,8 @@ module salu_unit_alu
     logic below;
     logic take_held;
     logic take_operand;
+    logic fill_ones;
+    logic fill_zeros;
     operand = pick_operand(operation.operand, values);
     flip = {operation.signed_compare, 31'b0};
     invert = operation.subtract | operation.minimum | operation.maximum;
@@ -71,7 +75,10 @@ module salu_unit_alu
     below = ~total[32];
     take_held = operation.keep | (operation.minimum & below) | (operation.maximum & ~below);
     take_operand = operation.set | (operation.minimum & ~below) | (operation.maximum & below);
-    return ({32{operation.add | operation.subtract}} & total[31:0])
+    fill_ones = clamp & operation.add & total[32];
+    fill_zeros = clamp & operation.subtract & below;
+    return ({32{(operation.add | operation.subtract) & ~fill_zeros}} & total[31:0])
+         | {32{fill_ones}}
          | ({32{take_held}} & held)
          | ({32{take_operand}} & operand)
          | ({32{operation.bitwise_and}} & (held & operand))
@@ -80,13 +87,13 @@ module salu_unit_alu
   endfunction
 
   // Update one half
-  function automatic logic [31:0] update_half(operation_t [1:0] operations, logic [1:0] condition_bits, logic [31:0] held, logic [3:0][31:0] values);
+  function automatic logic [31:0] update_half(operation_t [1:0] operations, logic [1:0] clamps, logic [1:0] condition_bits, logic [31:0] held, logic [3:0][31:0] values);
     logic first;
     logic second;
     first = operations[0].enable_table[condition_bits];
     second = operations[1].enable_table[condition_bits];
-    return ({32{first}} & apply(operations[0], held, values))
-         | ({32{~first & second}} & apply(operations[1], held, values))
+    return ({32{first}} & apply(operations[0], clamps[0], held, values))
+         | ({32{~first & second}} & apply(operations[1], clamps[1], held, values))
          | ({32{~first & ~second}} & held);
   endfunction
 
@@ -95,8 +102,8 @@ module salu_unit_alu
   assign conditions[1] = evaluate(instruction.compare[1], sources);
 
   // Update both halves
-  assign new_word[31:0] = update_half(instruction.low, conditions, old_word[31:0], operands);
-  assign new_word[63:32] = update_half(instruction.high, conditions, old_word[63:32], operands);
+  assign new_word[31:0] = update_half(instruction.low, saturate[1:0], conditions, old_word[31:0], operands);
+  assign new_word[63:32] = update_half(instruction.high, saturate[3:2], conditions, old_word[63:32], operands);
 
   // Predicate and result
   // The new halves are added to the result after the update edge, so they stay off the same-index loop.

@@ -7,7 +7,8 @@ module salu_unit_decode
   input  condition_word_t slot_condition,
   input  update_word_t    slot_update_low,
   input  update_word_t    slot_update_high,
-  output instruction_t    instruction
+  output instruction_t    instruction,
+  output logic [3:0]      saturate
 );
 
   function automatic logic [5:0] source_decode(logic [2:0] source);
@@ -37,16 +38,20 @@ module salu_unit_decode
       decoded.operand[index] = (field.operand_select == 2'(index));
     end
     decoded.signed_compare = (field.operation == UPDATE_SIGNED_MIN) | (field.operation == UPDATE_SIGNED_MAX);
-    decoded.add = (field.operation == UPDATE_ADD);
-    decoded.subtract = (field.operation == UPDATE_SUBTRACT);
+    decoded.add = (field.operation == UPDATE_ADD) | (field.operation == UPDATE_SATURATING_ADD);
+    decoded.subtract = (field.operation == UPDATE_SUBTRACT) | (field.operation == UPDATE_SATURATING_SUBTRACT);
     decoded.minimum = (field.operation == UPDATE_SIGNED_MIN) | (field.operation == UPDATE_UNSIGNED_MIN);
     decoded.maximum = (field.operation == UPDATE_SIGNED_MAX) | (field.operation == UPDATE_UNSIGNED_MAX);
     decoded.bitwise_and = (field.operation == UPDATE_AND);
     decoded.bitwise_or = (field.operation == UPDATE_OR);
     decoded.bitwise_xor = (field.operation == UPDATE_XOR);
     decoded.set = (field.operation == UPDATE_SET);
-    decoded.keep = (field.operation > UPDATE_SET);
+    decoded.keep = (field.operation > UPDATE_SATURATING_SUBTRACT);
     return decoded;
+  endfunction
+
+  function automatic logic saturate_decode(update_field_t field);
+    return (field.operation == UPDATE_SATURATING_ADD) | (field.operation == UPDATE_SATURATING_SUBTRACT);
   endfunction
 
   // A control-plane write sets each chosen half from the immediate, which carries the write data.
@@ -82,11 +87,16 @@ module salu_unit_decode
       instruction.low[1] = '0;
       instruction.high[0] = control_set(control_half_write[1], 4'b1000);
       instruction.high[1] = '0;
+      saturate = '0;
     end else begin
       instruction.low[0] = operation_decode(slot_update_low[0]);
       instruction.low[1] = operation_decode(slot_update_low[1]);
       instruction.high[0] = operation_decode(slot_update_high[0]);
       instruction.high[1] = operation_decode(slot_update_high[1]);
+      saturate[0] = saturate_decode(slot_update_low[0]);
+      saturate[1] = saturate_decode(slot_update_low[1]);
+      saturate[2] = saturate_decode(slot_update_high[0]);
+      saturate[3] = saturate_decode(slot_update_high[1]);
     end
   end
 

@@ -34,7 +34,8 @@ module salu_unit_read
   output logic [31:0]      read_a,
   output logic [31:0]      read_b,
   output logic [63:0]      read_immediate,
-  output instruction_t     read_instruction
+  output instruction_t     read_instruction,
+  output logic [3:0]       read_saturate
 );
 
   logic port_array;
@@ -47,6 +48,7 @@ module salu_unit_read
   logic [63:0] bypass_word;
   logic [63:0] entering_word;
   instruction_t instruction;
+  logic [3:0] saturate;
 
   // Classify the access
   assign port_array = port_packet | (port_control & ~port_space);
@@ -78,7 +80,8 @@ module salu_unit_read
     .slot_condition     (slot_condition),
     .slot_update_low    (slot_update_low),
     .slot_update_high   (slot_update_high),
-    .instruction        (instruction)
+    .instruction        (instruction),
+    .saturate           (saturate)
   );
 
   // Register the valids
@@ -106,6 +109,7 @@ module salu_unit_read
     read_b <= port_b;
     read_immediate <= port_immediate;
     read_instruction <= instruction;
+    read_saturate <= saturate;
   end
 
 endmodule

@@ -16,6 +16,7 @@ module salu_unit_update
   input  logic [31:0]  read_b,
   input  logic [63:0]  read_immediate,
   input  instruction_t read_instruction,
+  input  logic [3:0]   read_saturate,
   output logic         update_control,
   output logic         update_write,
   output logic [8:0]   update_index,
@@ -49,6 +50,7 @@ module salu_unit_update
   // Compute the new word
   salu_unit_alu u_alu (
     .instruction (read_instruction),
+    .saturate    (read_saturate),
     .old_word    (old_word),
     .operand_a   (read_a),
     .operand_b   (read_b),

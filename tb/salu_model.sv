@@ -93,7 +93,9 @@ package salu_model_pkg;
   localparam bit [3:0] OP_OR = 4'd7;
   localparam bit [3:0] OP_XOR = 4'd8;
   localparam bit [3:0] OP_SET = 4'd9;
-  localparam bit [3:0] OP_KEEP = 4'd10;
+  localparam bit [3:0] OP_SATURATING_ADD = 4'd10;
+  localparam bit [3:0] OP_SATURATING_SUBTRACT = 4'd11;
+  localparam bit [3:0] OP_KEEP = 4'd12;
 
   localparam bit [1:0] OPERAND_A = 2'd0;
   localparam bit [1:0] OPERAND_B = 2'd1;
@@ -174,19 +176,32 @@ package salu_model_pkg;
     endcase
   endfunction
 
+  // Tell whether an unsigned saturating update clamps: the sum carries out of 32 bits, or x is above h.
+  function automatic bit saturates(bit [3:0] op, bit [31:0] h, bit [31:0] x);
+    bit [32:0] sum;
+    sum = {1'b0, h} + {1'b0, x};
+    case (op)
+      OP_SATURATING_ADD:      return sum[32];
+      OP_SATURATING_SUBTRACT: return x > h;
+      default:                return 1'b0;
+    endcase
+  endfunction
+
   function automatic bit [31:0] update_op(bit [3:0] op, bit [31:0] h, bit [31:0] x);
     case (op)
-      OP_ADD:  return h + x;
-      OP_SUB:  return h - x;
-      OP_SMIN: return ($signed(h) < $signed(x)) ? h : x;
-      OP_SMAX: return ($signed(h) > $signed(x)) ? h : x;
-      OP_UMIN: return (h < x) ? h : x;
-      OP_UMAX: return (h > x) ? h : x;
-      OP_AND:  return h & x;
-      OP_OR:   return h | x;
-      OP_XOR:  return h ^ x;
-      OP_SET:  return x;
-      default: return h;
+      OP_ADD:                 return h + x;
+      OP_SUB:                 return h - x;
+      OP_SMIN:                return ($signed(h) < $signed(x)) ? h : x;
+      OP_SMAX:                return ($signed(h) > $signed(x)) ? h : x;
+      OP_UMIN:                return (h < x) ? h : x;
+      OP_UMAX:                return (h > x) ? h : x;
+      OP_AND:                 return h & x;
+      OP_OR:                  return h | x;
+      OP_XOR:                 return h ^ x;
+      OP_SET:                 return x;
+      OP_SATURATING_ADD:      return saturates(op, h, x) ? 32'hFFFF_FFFF : h + x;
+      OP_SATURATING_SUBTRACT: return saturates(op, h, x) ? 32'h0 : h - x;
+      default:                return h;
     endcase
   endfunction
 
@@ -344,7 +359,13 @@ package salu_model_pkg;
     // hash inverse for a 9-bit mask over A with mask B clear
     bit [8:0]  index_source [WORDS];
 
+    // saturating updates that packets applied, and how many of them clamped
+    int        saturating_updates;
+    int        saturated_updates;
+
     function new();
+      saturating_updates = 0;
+      saturated_updates = 0;
       for (int value = 0; value < WORDS; value++)
         index_source[crc9({23'b0, 9'(value), 32'b0})] = 9'(value);
       for (int u = 0; u < UNITS; u++) begin
@@ -443,6 +464,28 @@ package salu_model_pkg;
                                   action[p.addr]);
     endfunction
 
+    // Count the saturating updates of one packet in one unit, and those that clamp.
+    function void count_saturation(bit [31:0] condition, bit [31:0] low_update, bit [31:0] high_update,
+                                   bit [63:0] old_word, bit [31:0] a, bit [31:0] b, bit [63:0] imm);
+      bit [1:0]  c;
+      bit [31:0] update;
+      bit [15:0] field;
+      int        k;
+      c = conditions(condition, old_word, a, b, imm);
+      for (int half = 0; half < 2; half++) begin
+        update = (half == 0) ? low_update : high_update;
+        k = applied_update(update, c);
+        if (k >= 0) begin
+          field = update[16 * k +: 16];
+          if (field[3:0] == OP_SATURATING_ADD || field[3:0] == OP_SATURATING_SUBTRACT) begin
+            saturating_updates++;
+            if (saturates(field[3:0], old_word[32 * half +: 32], operand(field[5:4], a, b, imm)))
+              saturated_updates++;
+          end
+        end
+      end
+    endfunction
+
     function result_t packet(input packet_t p, output change_t change);
       result_t   r;
       bit [31:0] a;
@@ -465,6 +508,7 @@ package salu_model_pkg;
           old_word = array[u][index];
           execute(cond[u][slot], update_lo[u][slot], update_hi[u][slot], old_word, a, b, action[p.addr],
                   new_word, result, pred);
+          count_saturation(cond[u][slot], update_lo[u][slot], update_hi[u][slot], old_word, a, b, action[p.addr]);
           change.wrote[u] = 1'b1;
           change.index[u] = index;
           change.old_word[u] = old_word;
