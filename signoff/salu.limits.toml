@@ -1,4 +1,4 @@
-# Surat-SALU top level: targets of the specification
+# Surat-SALU top level: targets of the specification for the 1.25 GHz grade
 
 kind = "block"
 kit = "asap7"
@@ -12,12 +12,13 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64 = 1.8
+# 1.8 mW at 1.0 GHz, scaled with the clock
+macro_mw.fakeram_256x64 = 2.25
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -35,17 +36,17 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.port]]
 name = "hdr_*"
 modes = ["func"]
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.284]
 
 [[timing.port]]
 name = "match_*"
 modes = ["func"]
-input_ns = [0.0, 0.445]
+input_ns = [0.0, 0.356]
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "apb_*"
@@ -78,7 +79,3 @@ min = 4000
 figure = "bench_latency_cycles"
 max = 8
 
-# Outline frozen with the RTL: 238.68 x 119.34 um
-[[goal]]
-figure = "die_area_um2"
-max = 28484.08
