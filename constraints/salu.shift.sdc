@@ -58,12 +58,12 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 set request_sync [get_cells u_control.u_request_sync.first*]
 set held_request [get_cells {u_apb.request_address* u_apb.request_wdata* u_apb.request_write*}]
 set copied_request [get_cells {u_control.address* u_control.wdata* u_control.write*}]
-# The request level enters a two-flop synchronizer, so only its wire is bounded, to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+# The request level enters a two-flop synchronizer, so only its wire is bounded, to one functional core period.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 # The request synchronizer resolves the race between the clocks, so the request has no hold check.
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
-# Address, data and direction are stable while the request is high and are copied two core cycles after it rises, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to $copied_request
+# Address, data and direction are stable while the request is high and are copied two core cycles after it rises, so one functional core period bounds them.
+set_max_delay 800 -ignore_clock_latency -from $held_request -to $copied_request
 # The held access cannot change while the core side copies it, so it has no hold check.
 set_false_path -hold -from $held_request -to $copied_request
 
@@ -72,15 +72,15 @@ set ack_sync [get_cells u_apb.u_ack_sync.first*]
 set core_flag_sync [get_cells u_apb.u_core_reset_sync.first*]
 set held_answer [get_cells {u_control.read_data* u_control.error*}]
 set answer [get_cells {u_apb.apb_prdata* u_apb.apb_pslverr*}]
-# The acknowledge level enters a two-flop synchronizer, so only its wire is bounded, to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_control.ack*] -to $ack_sync
+# The acknowledge level enters a two-flop synchronizer, so only its wire is bounded, to one functional core period.
+set_max_delay 800 -ignore_clock_latency -from [get_cells u_control.ack*] -to $ack_sync
 # The acknowledge synchronizer resolves the race between the clocks, so the acknowledge has no hold check.
 set_false_path -hold -from [get_cells u_control.ack*] -to $ack_sync
-# The core-in-reset flag enters a two-flop synchronizer, so only its wire is bounded, to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_core_reset.pipelined_n*] -to $core_flag_sync
+# The core-in-reset flag enters a two-flop synchronizer, so only its wire is bounded, to one functional core period.
+set_max_delay 800 -ignore_clock_latency -from [get_cells u_core_reset.pipelined_n*] -to $core_flag_sync
 # The core-in-reset synchronizer resolves the race between the clocks, so the flag has no hold check.
 set_false_path -hold -from [get_cells u_core_reset.pipelined_n*] -to $core_flag_sync
-# Read data and error are loaded with the acknowledge and held while it is high, and the APB side reads them two pclk cycles after it rises, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from $held_answer -to $answer
+# Read data and error are loaded with the acknowledge and held while it is high, and the APB side reads them two pclk cycles after it rises, so one functional core period bounds them.
+set_max_delay 800 -ignore_clock_latency -from $held_answer -to $answer
 # The held answer cannot change while the APB side takes it, so it has no hold check.
 set_false_path -hold -from $held_answer -to $answer

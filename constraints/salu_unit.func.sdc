@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -29,24 +29,24 @@ set core [at_mean_arrival clk]
 
 # Packet and control-plane inputs, west edge
 set west_inputs [get_ports {pkt_* cp_*} -filter "direction == input"]
-set_input_delay {*}$core -max 450 $west_inputs
+set_input_delay {*}$core -max 360 $west_inputs
 set_input_delay {*}$core -min -50 $west_inputs
 
 # Control-plane answer, west edge
 set west_outputs [get_ports cp_* -filter "direction == output"]
-set_output_delay {*}$core -max 500 $west_outputs
+set_output_delay {*}$core -max 400 $west_outputs
 set_output_delay {*}$core -min -50 $west_outputs
 
 # Results, east edge
 set east_outputs [get_ports res_*]
-set_output_delay {*}$core -max 500 $east_outputs
+set_output_delay {*}$core -max 400 $east_outputs
 set_output_delay {*}$core -min -50 $east_outputs
 
 # Reset and scan, south edge
 # The scan enable stays free here, so the flow times and repairs the shift paths in this mode too.
 set south_inputs [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$core -max 450 $south_inputs
+set_input_delay {*}$core -max 360 $south_inputs
 set_input_delay {*}$core -min -50 $south_inputs
 set south_outputs [get_ports scan_out*]
-set_output_delay {*}$core -max 500 $south_outputs
+set_output_delay {*}$core -max 400 $south_outputs
 set_output_delay {*}$core -min -50 $south_outputs

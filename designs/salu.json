@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",
@@ -70,7 +70,8 @@
       "+test=control",
       "+test=resets",
       "+test=configuration",
-      "+test=xprop"
+      "+test=xprop",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {
@@ -59,7 +59,8 @@
       "+test=control",
       "+test=resets",
       "+test=configuration",
-      "+test=xprop"
+      "+test=xprop",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,23 +20,23 @@ sdc = ["constraints/salu_unit.shift.sdc"]
 [[timing.port]]
 name = "pkt_*"
 modes = ["func"]
-input_ns = [-0.05, 0.45]
+input_ns = [-0.05, 0.36]
 
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [-0.05, 0.45]
-output_ns = [-0.05, 0.5]
+input_ns = [-0.05, 0.36]
+output_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.05, 0.5]
+output_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.05, 0.45]
+input_ns = [-0.05, 0.36]
 
 [[timing.port]]
 name = "scan_*"
