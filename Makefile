@@ -13,32 +13,26 @@ include tools/unit_backend.mk
 include tools/salu_top.mk
 include tools/handoff.mk
 include tools/compare.mk
-include tools/eco.mk
 
 .PHONY: help
 help:
 	@echo "make test        what CI runs: function checks, pin monitors, the partition through placement, early sign-off"
 	@echo "make function    sign-off lock, design, bench, coverage and mutants at both levels"
-	@echo "make function-eco the same checks of the partition's ECO 1 configuration, on the patched sources"
 	@echo "make unit-ci     partition: synthesis, floorplan, placement, checks, equivalence"
 	@echo "make unit-final  partition: clock tree, routing, ECO, GDS (unit-views, unit-signoff after it)"
 	@echo "make early       early sign-off of both levels' constraints"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make xprop       four-state start simulation"
 	@echo "make monitors    testbench runs with the pin monitors bound into the RTL"
-	@echo "make signoff     every level to GDS, ECO 1 included, the sign-off command and the own checks (outside CI)"
+	@echo "make signoff     every level to GDS, the sign-off command and the own checks (outside CI)"
 	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
 	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function function-unit function-top function-eco
+.PHONY: function function-unit function-top
 function: function-unit function-top
-
-# The same checks of the partition's ECO configuration, on the patched sources
-function-eco: eco-tree
-	$(SIGNOFF) run signoff/salu_unit_eco.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_unit_eco
 
 function-unit:
 	$(SIGNOFF) run signoff/salu_unit.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_unit
@@ -73,20 +67,14 @@ monitors:
 
 # What CI runs
 .PHONY: test
-test: function function-eco monitors unit-ci early
+test: function monitors unit-ci early
 
-# Every level from the RTL to GDS, ECO 1 included, then the sign-off command and the project's own checks
+# Every level from the RTL to GDS, then the sign-off command and the project's own checks
 # The partition comes first: the top is built on its views and its sign-off reads the partition's run.
 # Every step runs even when an earlier check fails, and the failing steps are listed at the end. The
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
 SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-scan-shift xprop monitors \
-  salu-backend salu-final-check salu-flat-timing salu-clock-report salu-scan-shift salu-signoff salu-ir-estimate \
-  $(ECO_SIGNOFF_STEPS)
-
-# ECO 1 on release 1.1's layouts, then its sign-off at both levels and the own checks on the ECO layouts
-ECO_SIGNOFF_STEPS ?= eco-unit-signoff eco-lef-compare eco-equivalence eco-unit-final-check eco-unit-clock-report \
-  eco-unit-scan-shift eco-xprop eco-monitors eco-assemble eco-top-final-check eco-flat-timing eco-clock-report \
-  eco-top-scan-shift eco-top-signoff eco-ir-estimate
+  salu-backend salu-final-check salu-flat-timing salu-clock-report salu-scan-shift salu-signoff salu-ir-estimate
 SIGNOFF_TOP_CPUS ?= 0-7
 
 .PHONY: signoff
@@ -97,3 +85,18 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Release 1.2, rebuilt from its own commit
+# The commit is checked out into the build folder and its own make signoff runs there, against the
+# limits that the commit holds. It takes about an hour and a half, outside CI.
+RELEASE_1_2_COMMIT := c30aab3
+RELEASE_1_2_TREE := build/release-1.2
+
+.PHONY: release-1.2
+release-1.2:
+	rm -rf $(RELEASE_1_2_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
+	cd $(RELEASE_1_2_TREE) && git log -1 --format='release 1.2: commit %h, %s'
+	$(MAKE) -C $(RELEASE_1_2_TREE) signoff > $(RELEASE_1_2_TREE).log 2>&1; status=$$?; \
+	  tail -5 $(RELEASE_1_2_TREE).log; exit $$status
