@@ -253,3 +253,74 @@ own runs (run 032).
      - scan shift test of both levels and final layout check on the ECO
        layouts
      - passed
+
+1.25 GHz grade review
+=====================
+
+The plan of the 1.25 GHz grade (800 ps core clock, release 2.0) was
+reviewed against the requirements, the locked limits and the locked
+testbench, and its budgets were computed again: the port delays (0.8 times
+those of release 1.2), the loop's required arrival (about 907 ps, so about
+150 ps to remove), the top's shortfall (+125.8 ps at 1,000 ps becomes about
+-74 ps), the IR scaling (0.91% to 1.14% in the partition, 1.69% to 2.11% at
+the top), the testbench's time-outs and reset lengths at 0.8 ns and the
+80 ps clock-slew limit. Those held. Rows G1 to G4 are the faults that the
+review showed, and the plan was fixed for each. The status column gives the
+covering run's outcome, or says that it has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - At 800 ps the sign-off holds registers on port paths within 40 ps of
+       the mean clock arrival (5% of the period), against 50 ps before.
+       ``pkt_index`` and ``cp_addr`` reach the array's read address
+       straight from the ports, and the array taps lead the registers by
+       40 to 50 ps at SS. A tap 45 ps early with the mean 10 ps after the
+       earliest register is 55 ps off. Release 1.1's partition sign-off did
+       not count the arrays there (port skew 11.5 ps, clock skew 20.6 ps
+       with the arrays 41 to 44 ps ahead), but the case is kept.
+     - serious
+     - The tap lead is derived again for 800 ps. An array clock pin on a
+       port path that stands more than 40 ps from the mean is listed as a
+       register clocked apart, with its reason.
+     - the partition's clocks check at 800 ps, SS and FF, in both modes
+     - not run yet
+   * - G2
+     - Moving the 1.x line off the main branch leaves no rule in it that
+       rebuilds release 1.2, and that commit can no longer pass a lock
+       check against the grade's limits.
+     - serious
+     - ``make release-1.2`` checks commit c30aab3 out into the build folder
+       and runs that commit's own ``make signoff`` there, against the
+       limits that the commit holds. It is run once before release 2.0.
+     - that target's run, recorded in ``runs/``
+     - not run yet
+   * - G3
+     - The partition's cell ceiling was 42,000 (twice the first estimate),
+       while the planned size was corrected to 5,692 synthesized cells at
+       12 slots, so a partition that the restructuring swelled fivefold
+       would still pass the size check.
+     - minor
+     - The ceiling is 11,400, twice the corrected planned size. The top's
+       stays 28,000.
+     - the sign-off size check at every synthesis of the grade
+     - not run yet
+   * - G4
+     - The testbench moves an APB write's commit through a ``pclk`` cycle
+       by 0 to 4 extra core cycles. At 0.8 ns that spans about 3.95 of the
+       5 ns cycle, so commits in the last 1.05 ns before a ``pclk`` edge
+       are not tried. A correct design still passes.
+     - minor
+     - The gap is listed in the testbench notes, and a directed test of
+       the project's own moves the commit through the rest of the cycle,
+       with a core reset after it.
+     - that directed test at 0.8 ns
+     - not run yet

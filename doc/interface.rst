@@ -927,15 +927,19 @@ Configuration writes and packets
 Every packet sampled after the transfer ends uses the new value, and every
 packet sampled at or before its first access edge uses the old one. Each
 register changes at one edge, so the packets in between switch once, from
-old to new.
+old to new. The table holds for each register alone. It does not make a
+slot's configuration change as a whole, as the next paragraph explains.
 
 You rewrite a slot's ``SELECT`` fields, masks and instruction words only
 while its enable bit is clear, and you set the enable bit last. Under that
 rule every packet uses one complete configuration of the slot, because a
 packet that saw the slot enabled has read all of its configuration before
-the next transfer can reach the core side. If you break the rule, a packet
-may combine old and new fields, and the outcome is undefined for that
-packet's unit, both its result and the word that it writes. ``SEED`` may
+the next transfer can reach the core side. If you rewrite a slot while it
+is enabled, each register still switches as the table says, but a packet
+can then combine fields of the old and the new configuration. The outcome
+is undefined for every packet that combines fields of a slot rewritten
+while enabled, in that packet's unit, both its result and the word that it
+writes. ``SEED`` may
 change at any time, and each packet uses one value of it.
 
 Action RAM accesses
