@@ -3,8 +3,10 @@
   "files": [
     "rtl/salu_pkg.sv",
     "rtl/salu_unit.sv",
+    "rtl/salu_unit_adder.sv",
     "rtl/salu_unit_alu.sv",
     "rtl/salu_unit_array.sv",
+    "rtl/salu_unit_compare.sv",
     "rtl/salu_unit_decode.sv",
     "rtl/salu_unit_port.sv",
     "rtl/salu_unit_read.sv",

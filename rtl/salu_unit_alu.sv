@@ -16,10 +16,13 @@ module salu_unit_alu
   logic [5:0][31:0] sources;
   logic [3:0][31:0] operands;
   logic [1:0] conditions;
+  operation_t [3:0] operations;
+  logic [3:0][31:0] applied;
 
   // Gather the candidates
   assign sources = {immediate[63:32], immediate[31:0], operand_b, operand_a, old_word[63:32], old_word[31:0]};
   assign operands = {immediate[63:32], immediate[31:0], operand_b, operand_a};
+  assign operations = {instruction.high, instruction.low};
 
   function automatic logic [31:0] pick_source(logic [5:0] select, logic [5:0][31:0] values);
     logic [31:0] picked;
@@ -39,71 +42,87 @@ module salu_unit_alu
     return picked;
   endfunction
 
-  // Evaluate one condition
-  // Inverting both sign bits turns a signed compare into an unsigned one.
-  function automatic logic evaluate(compare_t compare, logic [5:0][31:0] values);
-    logic [31:0] left;
-    logic [31:0] right;
-    logic [31:0] flip;
+  // Evaluate both conditions
+  for (genvar index = 0; index < 2; index++) begin : g_compare
+    compare_t compare;
     logic equal;
     logic less;
-    left = pick_source(compare.source_a, values);
-    right = pick_source(compare.source_b, values);
-    flip = {compare.signed_compare, 31'b0};
-    equal = (left == right);
-    less = ((left ^ flip) < (right ^ flip));
-    return (compare.test_equal & equal) | (compare.test_not_equal & ~equal) | (compare.test_less & less) | (compare.test_greater_equal & ~less);
-  endfunction
 
-  // Apply one update
+    assign compare = instruction.compare[index];
+
+    salu_unit_compare u_compare (
+      .left           (pick_source(compare.source_a, sources)),
+      .right          (pick_source(compare.source_b, sources)),
+      .signed_compare (compare.signed_compare),
+      .equal          (equal),
+      .less           (less)
+    );
+
+    assign conditions[index] = (compare.test_equal & equal)
+                             | (compare.test_not_equal & ~equal)
+                             | (compare.test_less & less)
+                             | (compare.test_greater_equal & ~less);
+  end
+
+  // Apply each update
   // One adder serves add, subtract, the min and max compare and the saturation. Its carry out is the
   // compare, the overflow of a saturating add and, inverted, the underflow of a saturating subtract.
-  function automatic logic [31:0] apply(operation_t operation, logic clamp, logic [31:0] held, logic [3:0][31:0] values);
+  for (genvar index = 0; index < 4; index++) begin : g_operation
+    operation_t operation;
+    logic clamp;
+    logic [31:0] held;
     logic [31:0] operand;
     logic [31:0] flip;
     logic invert;
-    logic [32:0] total;
+    logic [31:0] total;
+    logic carry;
     logic below;
     logic take_held;
     logic take_operand;
     logic fill_ones;
     logic fill_zeros;
-    operand = pick_operand(operation.operand, values);
-    flip = {operation.signed_compare, 31'b0};
-    invert = operation.subtract | operation.minimum | operation.maximum;
-    total = {1'b0, held ^ flip} + {1'b0, operand ^ flip ^ {32{invert}}} + {32'b0, invert};
-    below = ~total[32];
-    take_held = operation.keep | (operation.minimum & below) | (operation.maximum & ~below);
-    take_operand = operation.set | (operation.minimum & ~below) | (operation.maximum & below);
-    fill_ones = clamp & operation.add & total[32];
-    fill_zeros = clamp & operation.subtract & below;
-    return ({32{(operation.add | operation.subtract) & ~fill_zeros}} & total[31:0])
-         | {32{fill_ones}}
-         | ({32{take_held}} & held)
-         | ({32{take_operand}} & operand)
-         | ({32{operation.bitwise_and}} & (held & operand))
-         | ({32{operation.bitwise_or}} & (held | operand))
-         | ({32{operation.bitwise_xor}} & (held ^ operand));
-  endfunction
 
-  // Update one half
-  function automatic logic [31:0] update_half(operation_t [1:0] operations, logic [1:0] clamps, logic [1:0] condition_bits, logic [31:0] held, logic [3:0][31:0] values);
+    assign operation = operations[index];
+    assign clamp = saturate[index];
+    assign held = old_word[32*(index/2) +: 32];
+    assign operand = pick_operand(operation.operand, operands);
+    assign flip = {operation.signed_compare, 31'b0};
+    assign invert = operation.subtract | operation.minimum | operation.maximum;
+
+    salu_unit_adder u_adder (
+      .left      (held ^ flip),
+      .right     (operand ^ flip ^ {32{invert}}),
+      .carry_in  (invert),
+      .sum       (total),
+      .carry_out (carry)
+    );
+
+    assign below = ~carry;
+    assign take_held = operation.keep | (operation.minimum & below) | (operation.maximum & ~below);
+    assign take_operand = operation.set | (operation.minimum & ~below) | (operation.maximum & below);
+    assign fill_ones = clamp & operation.add & carry;
+    assign fill_zeros = clamp & operation.subtract & below;
+    assign applied[index] = ({32{(operation.add | operation.subtract) & ~fill_zeros}} & total)
+                          | {32{fill_ones}}
+                          | ({32{take_held}} & held)
+                          | ({32{take_operand}} & operand)
+                          | ({32{operation.bitwise_and}} & (held & operand))
+                          | ({32{operation.bitwise_or}} & (held | operand))
+                          | ({32{operation.bitwise_xor}} & (held ^ operand));
+  end
+
+  // Update each half
+  // In each half the first enabled update applies, and a half with none enabled keeps its value.
+  for (genvar half = 0; half < 2; half++) begin : g_half
     logic first;
     logic second;
-    first = operations[0].enable_table[condition_bits];
-    second = operations[1].enable_table[condition_bits];
-    return ({32{first}} & apply(operations[0], clamps[0], held, values))
-         | ({32{~first & second}} & apply(operations[1], clamps[1], held, values))
-         | ({32{~first & ~second}} & held);
-  endfunction
 
-  // Compare
-  assign conditions[0] = evaluate(instruction.compare[0], sources);
-  assign conditions[1] = evaluate(instruction.compare[1], sources);
-
-  // Update both halves
-  assign new_word[31:0] = update_half(instruction.low, saturate[1:0], conditions, old_word[31:0], operands);
-  assign new_word[63:32] = update_half(instruction.high, saturate[3:2], conditions, old_word[63:32], operands);
+    assign first = operations[2*half].enable_table[conditions];
+    assign second = operations[2*half+1].enable_table[conditions];
+    assign new_word[32*half +: 32] = ({32{first}} & applied[2*half])
+                                   | ({32{~first & second}} & applied[2*half+1])
+                                   | ({32{~first & ~second}} & old_word[32*half +: 32]);
+  end
 
   // Predicate and result
   // The new halves are added to the result after the update edge, so they stay off the same-index loop.
