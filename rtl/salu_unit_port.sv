@@ -58,15 +58,17 @@ module salu_unit_port
 
   // Register the fields
   // A control-plane access carries its slot in the address and its write data in the immediate.
+  // pkt_valid and cp_valid are never high together, so the immediate is picked by pkt_valid and the index
+  // register takes an AND-OR of its own. That leaves cp_valid and the array address wires with few loads.
   always_ff @(posedge clk) begin
     port_write <= cp_write;
     port_space <= cp_space;
     port_half_enable <= cp_half_enable;
-    port_index <= access_index;
+    port_index <= ({9{pkt_valid}} & pkt_index) | ({9{cp_valid}} & cp_addr);
     port_slot <= cp_valid ? cp_addr[SLOT_BITS+1:2] : pkt_slot[SLOT_BITS-1:0];
     port_a <= pkt_opa;
     port_b <= pkt_opb;
-    port_immediate <= cp_valid ? cp_wdata : pkt_imm;
+    port_immediate <= pkt_valid ? pkt_imm : cp_wdata;
   end
 
 endmodule

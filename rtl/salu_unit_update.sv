@@ -61,8 +61,9 @@ module salu_unit_update
   );
 
   // Register the update stage
-  // array_word is a copy of update_word for the array's write data and cp_rdata, which keeps those
-  // loads off the same-index loop.
+  // array_word is a copy of update_word that serves every reader outside the same-index loop (the
+  // array's write data, cp_rdata, the write-back word and the result), so update_word drives only the
+  // forward mux.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_packet <= 1'b0;
@@ -88,8 +89,8 @@ module salu_unit_update
   // Finish the result
   // The result is forced to zero with its valid, also on the first edge of a reset.
   assign result_active = rst_n & update_packet;
-  assign result_word = ({32{update_take_low}} & update_word[31:0])
-                     | ({32{update_take_high}} & update_word[63:32])
+  assign result_word = ({32{update_take_low}} & array_word[31:0])
+                     | ({32{update_take_high}} & array_word[63:32])
                      | update_result;
 
   // Register the write-back stage
@@ -105,7 +106,7 @@ module salu_unit_update
 
   always_ff @(posedge clk) begin
     writeback_index <= update_index;
-    writeback_word <= update_word;
+    writeback_word <= array_word;
     res_data <= {32{result_active}} & result_word;
     res_pred <= result_active & update_predicate;
   end
