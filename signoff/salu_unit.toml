@@ -64,6 +64,12 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# Both compares of the update stage against a reference, on operands that differ first at every bit
+[[extra_bench]]
+top = "salu_unit_compare_tb"
+files = ["tests/salu_unit_compare_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
