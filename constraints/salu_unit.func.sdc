@@ -17,6 +17,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Functional mode keeps the scan multiplexers on their data inputs and the clock gates on their enables.
+# The scan enable is static here, so its paths to the flops are not timed at the core clock.
+set_case_analysis 0 [get_ports scan_en]
+
 # Port drivers and loads
 # A session that writes timing views sets SDC_NO_DRIVERS, because a view would count the driver into every arc.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
@@ -43,7 +47,6 @@ set_output_delay {*}$core -max 400 $east_outputs
 set_output_delay {*}$core -min -50 $east_outputs
 
 # Reset and scan, south edge
-# The scan enable stays free here, so the flow times and repairs the shift paths in this mode too.
 set south_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max 360 $south_inputs
 set_input_delay {*}$core -min -50 $south_inputs

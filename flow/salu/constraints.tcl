@@ -4,17 +4,16 @@
 # The flow's own copy of the constraints loses the reference pins of the port delays, which count from
 # the mean clock arrival at the registers, so each step after the tree reads the project's file again.
 # SDC_FILE is unset after the floorplan, so the file comes from a setting of the design's own.
-# scan_en is freed from its case analysis, so the scan links get hold repair with the functional paths.
 # The first mode named takes the place of the flow's single mode, so the functional mode is named first.
 set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Add the shift mode at both corners
-# Shift times the reset pins against their synchronizers' clear, which the functional mode leaves out,
-# so repairs see both modes. Each scene takes the libraries of its corner by name.
+# Shift times the reset pins against their synchronizers' clear and the scan links, both of which the
+# functional mode leaves out, so repairs see both modes. Each scene takes the libraries of its corner
+# by name.
 proc corner_libraries {corner view} {
   lmap library [get_libs *] {
     set name [get_name $library]

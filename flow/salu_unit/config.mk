@@ -26,6 +26,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* O2A1O1*xp*_ASAP7
 
 # Constraints
 export UNIT_SDC = $(REPOSITORY)/constraints/salu_unit.func.sdc
+export UNIT_SHIFT_SDC = $(REPOSITORY)/constraints/salu_unit.shift.sdc
 export SDC_FILE = $(UNIT_SDC)
 
 # Outline

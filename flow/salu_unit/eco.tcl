@@ -6,11 +6,8 @@ read_db $::env(UNIT_ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Read the constraints as after the tree
-# Port delays count from the mean clock arrival at the registers, as in sign-off.
-set ::clock_tree_built 1
-read_sdc $::env(UNIT_SDC)
-set_propagated_clock [all_clocks]
+# Read both modes as after the tree
+source [file join [file dirname [info script]] constraints.tcl]
 
 # Extract the routed wires and count what fails
 proc extract_and_count {stage} {

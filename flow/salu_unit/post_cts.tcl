@@ -246,12 +246,8 @@ foreach {name pins} $drivers_of {
         $name [expr {$earliest - [late_arrival [get_pins $name/rclk]]}]]
 }
 
-# Read the constraints again against the built tree
-# Port delays then count from the mean clock arrival at the registers. SDC_FILE is unset at this stage,
-# so the file comes from the flow's own setting.
-set ::clock_tree_built 1
-read_sdc $::env(UNIT_SDC)
-set_propagated_clock [all_clocks]
+# Read both modes against the built tree
+source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
 # Repair setup and hold, with margins
