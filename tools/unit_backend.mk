@@ -15,7 +15,7 @@ UNIT_CORNERS := slow fast typical
 # Clock tree, register-array taps and the repair after it
 # Each stage removes only its own results. A later stage is redone when the content of its input
 # changes, and removing its results here would leave make holding a stale view of them.
-$(eval $(call stamp,$(UNIT_BUILD)/stamps/cts,$(UNIT_RESULTS)/3_place.odb $(UNIT_CONSTRAINTS) $(addprefix flow/salu_unit/,config.mk cts.tcl post_cts.tcl),$(THREADS)))
+$(eval $(call stamp,$(UNIT_BUILD)/stamps/cts,$(UNIT_RESULTS)/3_place.odb $(UNIT_CONSTRAINTS) $(addprefix flow/salu_unit/,config.mk cts.tcl post_cts.tcl constraints.tcl),$(THREADS)))
 
 $(UNIT_RESULTS)/4_cts.odb: $(UNIT_BUILD)/stamps/cts
 	@echo "Building the clock tree of salu_unit"
@@ -48,7 +48,7 @@ $(UNIT_RESULTS)/6_final.odb: $(UNIT_BUILD)/stamps/finish
 	$(UNIT_FLOW) do-finish
 
 # ECO on the routed database, then the final report and the GDS of its result
-$(eval $(call stamp,$(UNIT_BUILD)/stamps/eco,$(UNIT_RESULTS)/6_final.odb $(UNIT_CONSTRAINTS) flow/salu_unit/eco.tcl,$(THREADS)))
+$(eval $(call stamp,$(UNIT_BUILD)/stamps/eco,$(UNIT_RESULTS)/6_final.odb $(UNIT_CONSTRAINTS) flow/salu_unit/eco.tcl flow/salu_unit/constraints.tcl,$(THREADS)))
 
 $(UNIT_ECO_RESULTS)/6_final.gds: $(UNIT_BUILD)/stamps/eco
 	@echo "Running the ECO on the routed salu_unit"
