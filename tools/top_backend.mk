@@ -151,6 +151,30 @@ salu-clock-report:
 	    || { tail -5 $(salu_flat)/clocks_$$corner.log; status=1; }; \
 	done; exit $$status
 
+# Clock slew at every pin of the tree over both levels, in both modes at SS and FF
+# One session a mode and corner writes the slews from both levels' final netlists and parasitics, and
+# the judge reads the four reports. The inputs are those of flat timing, and can be named alike.
+salu_slew = $(SALU_BUILD)/clock_slew
+CLOCK_SLEW_LIMIT ?= 80
+
+.PHONY: salu-clock-slew
+salu-clock-slew:
+	@mkdir -p $(salu_slew)
+	@rm -f $(salu_slew)/*.rpt
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(call salu_libs,SS)";; fast) libs="$(call salu_libs,FF)";; esac; \
+	  echo "Clock slew of salu in $$mode at $$corner"; \
+	  SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLISTS="$(FLAT_UNIT_NETLIST) $(FLAT_TOP_NETLIST)" \
+	    SLEW_DESIGN=salu SLEW_SPEF=$(FLAT_TOP_SPEF) SLEW_PARTITIONS="u_unit0 u_unit1 u_unit2 u_unit3" \
+	    SLEW_PARTITION_SPEF=$(FLAT_UNIT_SPEF) SLEW_SDC=$(FLAT_CONSTRAINTS)/salu.$$mode.sdc \
+	    SLEW_REPORT=$(salu_slew)/$${mode}_$$corner.rpt \
+	    $(SALU_PIN) laypnr -threads $(SALU_THREADS) -exit $(SALU_ROOT)/flow/clock_slew.tcl \
+	    > $(salu_slew)/$${mode}_$$corner.log 2>&1 || { status=1; tail -5 $(salu_slew)/$${mode}_$$corner.log; }; \
+	done; done; \
+	python3 $(SALU_ROOT)/flow/clock_slew.py --limit $(CLOCK_SLEW_LIMIT) --level salu \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(salu_slew)/$(mode)_$(corner).rpt)) || status=1; \
+	exit $$status
+
 # Whole sign-off of the top, once the partition's own run exists
 .PHONY: salu-signoff
 salu-signoff:

@@ -112,6 +112,35 @@ unit-clock-report: $(UNIT_FINAL_DEF)
 unit-clock-report-only:
 	@$(unit_clock_report)
 
+# Clock slew at every pin of the final tree, in both modes at SS and FF
+# One session a mode and corner writes the slews from the final netlist and parasitics, and the judge
+# reads the four reports. The check runs on the final files as they stand, with no stage redone, and
+# UNIT_SLEW_NETLIST and UNIT_SLEW_SPEF name other files to check.
+CLOCK_SLEW_LIMIT ?= 80
+UNIT_SLEW_NETLIST ?= $(UNIT_FINAL_NETLIST)
+UNIT_SLEW_SPEF ?= $(UNIT_FINAL_SPEF)
+UNIT_SLEW := $(UNIT_CHECKS)/clock_slew
+unit_slew_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: unit-clock-slew
+unit-clock-slew:
+	@mkdir -p $(UNIT_SLEW)
+	@rm -f $(UNIT_SLEW)/*.rpt
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(call unit_slew_libs,SS)";; fast) libs="$(call unit_slew_libs,FF)";; esac; \
+	  echo "Clock slew of salu_unit in $$mode at $$corner"; \
+	  SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLISTS=$(UNIT_SLEW_NETLIST) \
+	    SLEW_DESIGN=salu_unit SLEW_SPEF=$(UNIT_SLEW_SPEF) SLEW_SDC=$(CURDIR)/constraints/salu_unit.$$mode.sdc \
+	    SLEW_REPORT=$(UNIT_SLEW)/$${mode}_$$corner.rpt \
+	    $(LAYOUT) -threads $(THREADS) -exit $(CURDIR)/flow/clock_slew.tcl > $(UNIT_SLEW)/$${mode}_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(UNIT_SLEW)/$${mode}_$$corner.log; }; \
+	done; done; \
+	python3 flow/clock_slew.py --limit $(CLOCK_SLEW_LIMIT) --level salu_unit \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(UNIT_SLEW)/$(mode)_$(corner).rpt)) || status=1; \
+	exit $$status
+
 # Scan shift simulation of the routed netlist
 # The chain order comes from the placed DEF, where the chains were stitched, and the routed netlist
 # must shift a pattern through each chain in that order. Cells are modelled from their Liberty, which
