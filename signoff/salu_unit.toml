@@ -120,6 +120,14 @@ needs = ["build/salu_unit/flow/results/asap7/salu_unit/eco/6_final.odb", "build/
 release = true
 
 [[fault]]
+name = "clock_slew_resistive_branch"
+build = "python3 tests/cases/resist_clock_net.py build/salu_unit/final/salu_unit.spef regfile_clock_0 20"
+command = "make unit-clock-slew"
+says = "Clock slew: FAIL, salu_unit has"
+needs = ["build/salu_unit/final/salu_unit.v", "build/salu_unit/final/salu_unit.spef"]
+release = true
+
+[[fault]]
 name = "scan_shift_cut"
 build = "python3 tests/cases/cut_scan_link.py build/salu_unit/final/salu_unit.v 300"
 command = "make unit-scan-shift UNIT_SCAN_DEF=build/salu_unit/placed/salu_unit.def SCAN_NETLIST=build/salu_unit/final/salu_unit.v"
