@@ -481,11 +481,18 @@ Modes and scan
 ==============
 
 The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0,
-``clk`` runs at 1,000 ps and ``pclk`` at 5,000 ps, asynchronous to each
+``clk`` runs at 800 ps and ``pclk`` at 5,000 ps, asynchronous to each
 other. In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case analysis
 and both clocks run at 10,000 ps. In ``shift``, ``test_mode`` bypasses the
 reset synchronizers, and every clock gate is forced on through its test
 enable.
+
+Both pins are static within a mode, so neither is timed as data. The
+functional constraints hold ``scan_en`` at 0 at both levels, and the shift
+constraints hold it at 1. The scan links and the ``scan_in`` ports are
+timed in ``shift`` only, and the layout flow repairs hold in both modes, so
+hold buffers go only on paths that a mode times. A capture cycle
+(``test_mode`` 1, ``scan_en`` 0) is not timed.
 
 Every flop except those of the reset synchronizers is a scan flop. The
 chains stay within their clock domain and within their level, and no chain
@@ -587,13 +594,22 @@ The memories' inputs need 50 ps of hold in their typical-only views
 write mask is tied inside the wrapper), 320 in a unit, and each action RAM
 has 74. The register arrays' ``rclk`` and ``wclk`` pins and the action
 RAMs' ``clk`` pins are hung on the register tree by an early tap that runs
-ahead of the earliest register driving them. The advance at SS is given in the
-table below, and at FF it is only about 25 ps (estimate). The tap removes
-most of the hold buffers that these inputs would need, and it gives the
-memory read the same amount of extra time. The memory clock pins are
-disconnected before clock tree synthesis and reconnected to the tap after
-it. Where FF hold still fails at a memory input, one hold buffer is placed
-on that net.
+ahead of the earliest register driving them. The tap removes most of the
+hold buffers that these inputs would need, and it gives the memory read the
+same amount of extra time. The memory clock pins are disconnected before
+clock tree synthesis and reconnected to the tap after it. Where FF hold
+still fails at a memory input, the repair pads that net.
+
+The lead of the register arrays is bounded from above. The arrays capture
+their read address straight from the partition's ports, so their clock pins
+are port registers and must stand within 5% of the period (40 ps at 800 ps)
+of the mean clock arrival at the port registers. The earliest register
+that drives an array stands about 3 ps before that mean at SS, and a longer
+lead also comes off the setup of the address paths, which missed setup by
+8 ps with a 45 ps lead at 800 ps. Their tap therefore runs 25 to 33 ps ahead
+of the earliest driving register at SS, late against late, which is about
+18 ps at FF, and the address paths from the ports take hold buffers at
+FF. The action RAMs are not on port paths, so they keep a lead of 45 ps.
 
 Clock tree synthesis estimates wires with M5 and M6 resistance. The trunk is
 routed with double width and spacing: at the top the net from the ``clk`` pin
@@ -623,7 +639,11 @@ partition's layers.
    * - skew across the hierarchy in the core domain, all registers and
        memory clock pins
      - 100 ps
-     - 90 ps: registers within 40 ps, memory taps 40 to 50 ps ahead
+     - 90 ps: registers within 40 ps, register-array taps 25 to 33 ps and
+       action-RAM taps 45 ps ahead
+   * - slew at every pin of the tree, both modes, SS and FF
+     - 80 ps
+     - 50 ps at the register and memory clock pins
    * - hold buffers, share of standard-cell area at each level
      - 10%
      - 5%

@@ -142,21 +142,25 @@ foreach blockage [$block getBlockages] {
 }
 
 # Hang each register array on an early tap
-# The branch joins the tree at the inner net that brings the clock pins 40 to 50 ps ahead of the
-# earliest register that drives the array at SS, so the array inputs keep their hold without a buffer
-# each. The three taps nearest the aim are tried with each pair of sizes, and the nearest to the aim
-# whose edge at the pins is 50 ps or sharper at SS is kept. Each branch loads its tap and delays the
-# registers a little, so a second round chooses again with every branch in place.
-# The routed lead came out 7 ps below this estimate, late against late, so the window is raised by
-# that much here and the routed partition lands in 40 to 50 ps.
-set routing_shift 7.0
-set lead_min [expr {40.0 + $routing_shift}]
-set lead_max [expr {50.0 + $routing_shift}]
+# The branch joins the tree at the inner net that brings the clock pins 25 to 33 ps ahead of the
+# earliest register that drives the array at SS, late against late. The arrays capture their read
+# address straight from the ports, so their pins must stay within 40 ps (5% of the period) of the mean
+# arrival at the port registers, and the earliest driving register stands about 3 ps before that mean.
+# A longer lead also comes straight off the setup of those address paths, and at 45 ps they failed by
+# 8 ps. The FF lead of about 18 ps leaves hold at the port-driven array inputs to the repair. The three
+# taps nearest the aim are tried with each pair of sizes, and the nearest to the aim whose edge at the
+# pins is 50 ps or sharper at SS is kept. Each branch loads its tap and delays the registers a little,
+# so two more rounds choose again with every branch in place, since three arrays can share one tap.
+# The routed lead came out 3 ps below this estimate, so the window is raised by that much here.
+set routing_shift 3.0
+set lead_min [expr {25.0 + $routing_shift}]
+set lead_max [expr {33.0 + $routing_shift}]
 set lead_aim [expr {($lead_min + $lead_max) / 2.0}]
 set drivers_of {}
-set tap_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tap_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set driver_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-foreach round {first second} {
+foreach round {first second third} {
     foreach item $macros {
         lassign $item name inst driver tap index
         set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
@@ -224,7 +228,7 @@ foreach round {first second} {
         place_in_channel $driver $inst 0
         puts [format "Register-array tap, %s round: %s on %s by %s and %s, %.1f ps ahead of its earliest driving register (%.1f ps)" \
             $round $name $tap_net $tap_cell $driver_cell $lead $earliest]
-        if {$round eq "second" && ($lead < $lead_min || $lead > $lead_max)} {
+        if {$round eq "third" && ($lead < $lead_min || $lead > $lead_max)} {
             utl::warn FLW 951 [format "No tap gives %s an estimated lead of %.0f to %.0f ps; best %.1f ps" $name $lead_min $lead_max $lead]
         }
         dict set drivers_of $name $drivers_pins
@@ -240,10 +244,18 @@ foreach item $macros {
 # Report the leads with every branch in place
 # Each tap loads the tree a little, so the registers of a later array see the earlier branches.
 estimate_parasitics -placement
+set flop_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_128x64"} {
+        lappend flop_pins $pin
+    }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins { late_arrival $pin }]] / [llength $flop_pins]}]
 foreach {name pins} $drivers_of {
     set earliest [tcl::mathfunc::min {*}[lmap pin $pins { late_arrival $pin }]]
-    puts [format "Register-array lead: %s %.1f ps ahead of its earliest driving register" \
-        $name [expr {$earliest - [late_arrival [get_pins $name/rclk]]}]]
+    set arrival [late_arrival [get_pins $name/rclk]]
+    puts [format "Register-array lead: %s %.1f ps ahead of its earliest driving register, %.1f ps ahead of the flops' mean" \
+        $name [expr {$earliest - $arrival}] [expr {$flop_mean - $arrival}]]
 }
 
 # Read both modes against the built tree
