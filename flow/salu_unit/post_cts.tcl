@@ -147,18 +147,16 @@ foreach blockage [$block getBlockages] {
 # address straight from the ports, so their pins must stay within 40 ps (5% of the period) of the mean
 # arrival at the port registers, and the earliest driving register stands about 3 ps before that mean.
 # A longer lead also comes straight off the setup of those address paths, and at 45 ps they failed by
-# 8 ps. The FF lead of about 18 ps leaves hold at the port-driven array inputs to the repair. The three
+# 8 ps. The FF lead of 7 to 20 ps leaves hold at the port-driven array inputs to the repair. The three
 # taps nearest the aim are tried with each pair of sizes, and the nearest to the aim whose edge at the
 # pins is 50 ps or sharper at SS is kept. Each branch loads its tap and delays the registers a little,
 # so two more rounds choose again with every branch in place, since three arrays can share one tap.
-# The routed lead came out 3 ps below this estimate, so the window is raised by that much here.
-set routing_shift 3.0
-set lead_min [expr {25.0 + $routing_shift}]
-set lead_max [expr {33.0 + $routing_shift}]
+# The routed lead came out within 5 ps of this estimate, either way, so the window is not shifted.
+set lead_min 25.0
+set lead_max 33.0
 set lead_aim [expr {($lead_min + $lead_max) / 2.0}]
 set drivers_of {}
-set tap_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
-    BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tap_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set driver_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach round {first second third} {
     foreach item $macros {
