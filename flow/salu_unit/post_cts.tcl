@@ -142,18 +142,20 @@ foreach blockage [$block getBlockages] {
 }
 
 # Hang each register array on an early tap
-# The branch joins the tree at the inner net that brings the clock pins 25 to 33 ps ahead of the
-# earliest register that drives the array at SS, late against late. The arrays capture their read
-# address straight from the ports, so their pins must stay within 40 ps (5% of the period) of the mean
-# arrival at the port registers, and the earliest driving register stands about 3 ps before that mean.
-# A longer lead also comes straight off the setup of those address paths, and at 45 ps they failed by
-# 8 ps. The FF lead of 7 to 20 ps leaves hold at the port-driven array inputs to the repair. The three
-# taps nearest the aim are tried with each pair of sizes, and the nearest to the aim whose edge at the
-# pins is 50 ps or sharper at SS is kept. Each branch loads its tap and delays the registers a little,
-# so two more rounds choose again with every branch in place, since three arrays can share one tap.
-# The routed lead came out within 5 ps of this estimate, either way, so the window is not shifted.
-set lead_min 25.0
-set lead_max 33.0
+# The branch joins the tree at the inner net that brings the clock pins 40 to 50 ps ahead of the
+# earliest register that drives the array at SS, late against late. The read address and enables come
+# straight from the ports with their -50 ps minimum, and their hold at FF needs that lead: at 25 to 35
+# ps they missed hold by up to 27 ps, and the repair could not pad them, because the same paths have no
+# setup to spare at 800 ps. The pins then stand about 50 ps ahead of the mean arrival at the port
+# registers, more than the 40 ps of the period's 5%, so the sign-off configuration lists the arrays as
+# registers clocked apart. The three taps nearest the aim are tried with each pair of sizes, and the
+# nearest to the aim whose edge at the pins is 50 ps or sharper at SS is kept. Each branch loads its
+# tap and delays the registers a little, so two more rounds choose again with every branch in place,
+# since three arrays can share one tap.
+# The routed lead came out 3 ps below this estimate at 800 ps, so the window is raised by that much.
+set routing_shift 3.0
+set lead_min [expr {40.0 + $routing_shift}]
+set lead_max [expr {50.0 + $routing_shift}]
 set lead_aim [expr {($lead_min + $lead_max) / 2.0}]
 set drivers_of {}
 set tap_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
