@@ -36,17 +36,17 @@ set core [at_mean_arrival clk]
 
 # Packet and control-plane inputs, west edge
 set west_inputs [get_ports {pkt_* cp_*} -filter "direction == input"]
-set_input_delay {*}$core -max 360 $west_inputs
+set_input_delay {*}$core -max 350 $west_inputs
 set_input_delay {*}$core -min -50 $west_inputs
 
 # Control-plane answer, west edge
 set west_outputs [get_ports cp_* -filter "direction == output"]
-set_output_delay {*}$core -max 400 $west_outputs
+set_output_delay {*}$core -max 450 $west_outputs
 set_output_delay {*}$core -min -50 $west_outputs
 
 # Results, east edge
 set east_outputs [get_ports res_*]
-set_output_delay {*}$core -max 400 $east_outputs
+set_output_delay {*}$core -max 380 $east_outputs
 set_output_delay {*}$core -min -50 $east_outputs
 
 # Reset and scan, south edge

@@ -600,16 +600,17 @@ same amount of extra time. The memory clock pins are disconnected before
 clock tree synthesis and reconnected to the tap after it. Where FF hold
 still fails at a memory input, the repair pads that net.
 
-The lead of the register arrays is bounded from above. The arrays capture
-their read address straight from the partition's ports, so their clock pins
-are port registers and must stand within 5% of the period (40 ps at 800 ps)
-of the mean clock arrival at the port registers. The earliest register
-that drives an array stands about 3 ps before that mean at SS, and a longer
-lead also comes off the setup of the address paths, which missed setup by
-8 ps with a 45 ps lead at 800 ps. Their tap therefore runs 25 to 33 ps ahead
-of the earliest driving register at SS, late against late, which is about
-18 ps at FF, and the address paths from the ports take hold buffers at
-FF. The action RAMs are not on port paths, so they keep a lead of 45 ps.
+The lead of the register arrays is set by hold. The arrays capture their
+read address and enables straight from the partition's ports, whose
+minimum delay is -50 ps, and at FF these inputs hold only with a lead of
+about 25 ps, which is 40 to 50 ps at SS. With a lead of 25 to 35 ps at SS
+they missed hold by up to 27 ps at 800 ps, and the repair could not pad
+them, because the same paths have no setup to spare. The arrays are port
+registers, which must stand within 5% of the period (40 ps) of the mean
+clock arrival at the port registers, and with this lead they stand about
+50 ps ahead of it. They are therefore listed in the sign-off configuration
+as registers clocked apart. The action RAMs are not on port paths, and
+their tap runs 45 ps ahead.
 
 Clock tree synthesis estimates wires with M5 and M6 resistance. The trunk is
 routed with double width and spacing: at the top the net from the ``clk`` pin
@@ -639,8 +640,7 @@ partition's layers.
    * - skew across the hierarchy in the core domain, all registers and
        memory clock pins
      - 100 ps
-     - 90 ps: registers within 40 ps, register-array taps 25 to 33 ps and
-       action-RAM taps 45 ps ahead
+     - 90 ps: registers within 40 ps, memory taps 40 to 50 ps ahead
    * - slew at every pin of the tree, both modes, SS and FF
      - 80 ps
      - 50 ps at the register and memory clock pins
@@ -802,7 +802,7 @@ The partition's port budgets are the project's own, derived from the top
 floorplan. One set must hold in all four placements, so it is set by the far
 column, and the near column has slack.
 
-.. list-table:: Partition port budgets
+.. list-table:: Partition port budgets at 800 ps
    :header-rows: 1
    :widths: 26 18 18 38
 
@@ -810,24 +810,80 @@ column, and the near column has slack.
      - Maximum
      - Minimum
      - Reason
-   * - inputs, ``func``
-     - 450 ps outside
+   * - ``pkt_*``, ``cp_*`` inputs, ``func``
+     - 350 ps outside
      - -50 ps
      - An east-column input starts at an edge-3 register in the west band
-       and crosses the west column on M6 and M7. The 550 ps left inside
+       and crosses the west column on M6 and M7. The 423 ps left inside
        covers the pin-to-register paths and the array's read address, which
-       must meet the macro's setup after an early tap (estimate).
-   * - outputs, ``func``
-     - 500 ps outside
+       must meet the macro's setup after the early tap.
+   * - ``res_*``, ``func``
+     - 380 ps outside
      - -50 ps
-     - A west-column result crosses the east column to the east band, the
-       longest route of the stage. Every output leaves a register directly,
-       so the inside needs less than half the period.
+     - A west-column result crosses the east column to the east band. Every
+       result leaves a register directly.
+   * - ``cp_*`` outputs, ``func``
+     - 450 ps outside
+     - -50 ps
+     - The read data of every unit meets in the core side's read-data
+       register at the south of the west band.
+   * - ``rst_n``, ``scan_*``, ``func``
+     - 360 ps outside
+     - -50 ps
+     - As the inputs and outputs that they join on the south edge.
    * - every port, ``shift``
      - 30% of the period
      - 30% of the period
      - Functional paths through the flops' data pins keep their checks
        under case analysis, so every port needs a delay in ``shift`` too.
+
+Each maximum lies between the time that the top takes outside the partition
+in the worst of the four placements and what the partition leaves of the
+period less the 27 ps of setup uncertainty. Both were measured at SS at 800
+ps, outside on the top after its clock tree and repair (placement
+parasitics, partition views), and inside on the routed partition with its
+own parasitics, as the period less the uncertainty, the budget and the worst
+slack of the group's paths. The spare time is split between the levels,
+except at the inputs, whose inside was measured with a tap 30 ps ahead and
+needs about 15 ps more with the 45 ps tap. The ``cp_*`` outputs have none,
+because the top took 473 ps and the partition 353 ps with a 400 ps budget,
+so their budget asks the partition to shorten those paths by about 30 ps and
+the top by about 20 ps.
+
+.. list-table:: Time outside and inside the partition at 800 ps, SS, worst of the four placements
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Outside (top)
+     - Inside (partition)
+     - Sum, of 773 ps
+     - Budget
+   * - ``pkt_*`` inputs
+     - 314.4 ps
+     - 407.5 ps
+     - 721.9 ps
+     - 350 ps
+   * - ``cp_*`` inputs
+     - 344.7 ps
+     - 409.5 ps
+     - 754.2 ps
+     - 350 ps
+   * - ``rst_n``
+     - 245.8 ps
+     - 385.0 ps
+     - 630.8 ps
+     - 360 ps
+   * - ``res_*``
+     - 343.7 ps
+     - 329.1 ps
+     - 672.8 ps
+     - 380 ps
+   * - ``cp_*`` outputs
+     - 473.1 ps
+     - 352.7 ps
+     - 825.8 ps
+     - 450 ps
 
 The -50 ps minimums cover the FF clock skew between the levels (about 34 ps
 in the worst boundary case) and the 5% OCV on the unshared clock paths

@@ -20,18 +20,18 @@ sdc = ["constraints/salu_unit.shift.sdc"]
 [[timing.port]]
 name = "pkt_*"
 modes = ["func"]
-input_ns = [-0.05, 0.36]
+input_ns = [-0.05, 0.35]
 
 [[timing.port]]
 name = "cp_*"
 modes = ["func"]
-input_ns = [-0.05, 0.36]
-output_ns = [-0.05, 0.4]
+input_ns = [-0.05, 0.35]
+output_ns = [-0.05, 0.45]
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.05, 0.4]
+output_ns = [-0.05, 0.38]
 
 [[timing.port]]
 name = "rst_n"
