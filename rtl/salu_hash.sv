@@ -1,9 +1,7 @@
-// Masked operand CRC fold
+// Operand CRC fold
 module salu_hash (
-  input  logic [31:0] operand_a,
-  input  logic [31:0] operand_b,
-  input  logic [31:0] mask_a,
-  input  logic [31:0] mask_b,
+  input  logic [31:0] masked_a,
+  input  logic [31:0] masked_b,
   input  logic [8:0]  seed,
   output logic [8:0]  index
 );
@@ -37,7 +35,7 @@ module salu_hash (
 
   logic [63:0] folded;
 
-  assign folded = {operand_a & mask_a, operand_b & mask_b};
+  assign folded = {masked_a, masked_b};
 
   // Take each index bit as one balanced parity tree
   // The CRC is linear and this equals the 64-step chain, which synthesis would otherwise keep deep.

@@ -78,21 +78,29 @@ module salu_lane
 
   assign packet_use = header_valid & unit_enable & header_slot_enable;
 
-  // Register operands, masks, slot and use at edge 2
-  // The masks are looked up a cycle early to keep the lookup out of the hash's cycle.
+  // Select the operands from the header
+  logic [31:0] header_a;
+  logic [31:0] header_b;
+
+  assign header_a = header_data[32 * header_select_a +: 32];
+  assign header_b = header_data[32 * header_select_b +: 32];
+
+  // Register operands, masked operands, slot and use at edge 2
+  // The masks are applied a cycle early, which leaves the hash's cycle to the parity trees and the
+  // wires to the edge-3 registers beside the partition.
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic [31:0] operand_mask_a;
-  logic [31:0] operand_mask_b;
+  logic [31:0] masked_a;
+  logic [31:0] masked_b;
   logic [3:0]  operand_slot;
   logic        operand_use;
   logic        operand_cp;
 
   always_ff @(posedge clk) begin
-    operand_a <= header_data[32 * header_select_a +: 32];
-    operand_b <= header_data[32 * header_select_b +: 32];
-    operand_mask_a <= header_mask_a;
-    operand_mask_b <= header_mask_b;
+    operand_a <= header_a;
+    operand_b <= header_b;
+    masked_a <= header_a & header_mask_a;
+    masked_b <= header_b & header_mask_b;
     operand_slot <= header_slot;
   end
 
@@ -109,12 +117,10 @@ module salu_lane
   logic [8:0] index;
 
   salu_hash u_hash (
-    .operand_a (operand_a),
-    .operand_b (operand_b),
-    .mask_a    (operand_mask_a),
-    .mask_b    (operand_mask_b),
-    .seed      (seed),
-    .index     (index)
+    .masked_a (masked_a),
+    .masked_b (masked_b),
+    .seed     (seed),
+    .index    (index)
   );
 
   // Register the unit's port fields at edge 3
