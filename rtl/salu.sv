@@ -114,6 +114,7 @@ module salu
   logic        config_clear;
   logic [31:0] config_data;
   logic [3:0]  table_write;
+  logic [3:0]  table_read;
   logic [3:0]  seed_write;
   logic [3:0]  config_slot;
   logic [1:0]  config_register;
@@ -124,46 +125,47 @@ module salu
   logic [8:0]  ram_word;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
-  logic        cp_write;
-  logic        cp_space;
-  logic [8:0]  cp_addr;
-  logic [1:0]  cp_half_enable;
-  logic [63:0] cp_wdata;
+  logic        access_write;
+  logic        access_space;
+  logic [8:0]  access_address;
+  logic [1:0]  access_half_enable;
+  logic [31:0] access_data;
   logic [3:0]  cp_rvalid;
   logic [63:0] cp_rdata [4];
 
   salu_control u_control (
-    .clk             (clk),
-    .reset           (core_reset),
-    .request         (request),
-    .request_address (request_address),
-    .request_wdata   (request_wdata),
-    .request_write   (request_write),
-    .ack             (ack),
-    .error           (error),
-    .read_data       (read_data),
-    .packet_use      (packet_use),
-    .unit_inject     (unit_inject),
-    .config_clear    (config_clear),
-    .config_data     (config_data),
-    .table_write     (table_write),
-    .seed_write      (seed_write),
-    .config_slot     (config_slot),
-    .config_register (config_register),
-    .table_data      (table_data),
-    .seed            (seed),
-    .ram_access      (ram_access),
-    .ram_write       (ram_write),
-    .ram_word        (ram_word),
-    .ram_write_data  (ram_write_data),
-    .ram_read_data   (ram_read_data),
-    .cp_write        (cp_write),
-    .cp_space        (cp_space),
-    .cp_addr         (cp_addr),
-    .cp_half_enable  (cp_half_enable),
-    .cp_wdata        (cp_wdata),
-    .cp_rvalid       (cp_rvalid),
-    .cp_rdata        (cp_rdata)
+    .clk                (clk),
+    .reset              (core_reset),
+    .request            (request),
+    .request_address    (request_address),
+    .request_wdata      (request_wdata),
+    .request_write      (request_write),
+    .ack                (ack),
+    .error              (error),
+    .read_data          (read_data),
+    .packet_use         (packet_use),
+    .unit_inject        (unit_inject),
+    .config_clear       (config_clear),
+    .config_data        (config_data),
+    .table_write        (table_write),
+    .table_read         (table_read),
+    .seed_write         (seed_write),
+    .config_slot        (config_slot),
+    .config_register    (config_register),
+    .table_data         (table_data),
+    .seed               (seed),
+    .ram_access         (ram_access),
+    .ram_write          (ram_write),
+    .ram_word           (ram_word),
+    .ram_write_data     (ram_write_data),
+    .ram_read_data      (ram_read_data),
+    .access_write       (access_write),
+    .access_space       (access_space),
+    .access_address     (access_address),
+    .access_half_enable (access_half_enable),
+    .access_data        (access_data),
+    .cp_rvalid          (cp_rvalid),
+    .cp_rdata           (cp_rdata)
   );
 
   // Read the action word
@@ -189,32 +191,48 @@ module salu
   logic [31:0] pkt_opa [4];
   logic [31:0] pkt_opb [4];
   logic        cp_valid [4];
+  logic        cp_write [4];
+  logic        cp_space [4];
+  logic [8:0]  cp_addr [4];
+  logic [1:0]  cp_half_enable [4];
+  logic [63:0] cp_wdata [4];
 
   for (genvar u = 0; u < 4; u++) begin : g_lane
     salu_lane u_lane (
-      .clk             (clk),
-      .reset           (core_reset),
-      .test_mode       (test_mode),
-      .header_valid    (header_valid),
-      .unit_enable     (match_units[u]),
-      .header_data     (header_data),
-      .header_slot     (match_slots[4 * u +: 4]),
-      .packet_use      (packet_use[u]),
-      .inject          (unit_inject[u]),
-      .config_clear    (config_clear),
-      .config_data     (config_data),
-      .table_write     (table_write[u]),
-      .seed_write      (seed_write[u]),
-      .config_slot     (config_slot),
-      .config_register (config_register),
-      .table_data      (table_data[u]),
-      .seed            (seed[u]),
-      .pkt_valid       (pkt_valid[u]),
-      .pkt_slot        (pkt_slot[u]),
-      .pkt_index       (pkt_index[u]),
-      .pkt_opa         (pkt_opa[u]),
-      .pkt_opb         (pkt_opb[u]),
-      .cp_valid        (cp_valid[u])
+      .clk                (clk),
+      .reset              (core_reset),
+      .test_mode          (test_mode),
+      .header_valid       (header_valid),
+      .unit_enable        (match_units[u]),
+      .header_data        (header_data),
+      .header_slot        (match_slots[4 * u +: 4]),
+      .packet_use         (packet_use[u]),
+      .inject             (unit_inject[u]),
+      .config_clear       (config_clear),
+      .config_data        (config_data),
+      .table_write        (table_write[u]),
+      .table_read         (table_read[u]),
+      .seed_write         (seed_write[u]),
+      .config_slot        (config_slot),
+      .config_register    (config_register),
+      .table_data         (table_data[u]),
+      .seed               (seed[u]),
+      .access_write       (access_write),
+      .access_space       (access_space),
+      .access_address     (access_address),
+      .access_half_enable (access_half_enable),
+      .access_data        (access_data),
+      .pkt_valid          (pkt_valid[u]),
+      .pkt_slot           (pkt_slot[u]),
+      .pkt_index          (pkt_index[u]),
+      .pkt_opa            (pkt_opa[u]),
+      .pkt_opb            (pkt_opb[u]),
+      .cp_valid           (cp_valid[u]),
+      .cp_write           (cp_write[u]),
+      .cp_space           (cp_space[u]),
+      .cp_addr            (cp_addr[u]),
+      .cp_half_enable     (cp_half_enable[u]),
+      .cp_wdata           (cp_wdata[u])
     );
   end
 
@@ -236,11 +254,11 @@ module salu
     .pkt_opb        (pkt_opb[0]),
     .pkt_imm        (action_word),
     .cp_valid       (cp_valid[0]),
-    .cp_write       (cp_write),
-    .cp_space       (cp_space),
-    .cp_addr        (cp_addr),
-    .cp_half_enable (cp_half_enable),
-    .cp_wdata       (cp_wdata),
+    .cp_write       (cp_write[0]),
+    .cp_space       (cp_space[0]),
+    .cp_addr        (cp_addr[0]),
+    .cp_half_enable (cp_half_enable[0]),
+    .cp_wdata       (cp_wdata[0]),
     .cp_rvalid      (cp_rvalid[0]),
     .cp_rdata       (cp_rdata[0]),
     .res_valid      (unit_valid[0]),
@@ -261,11 +279,11 @@ module salu
     .pkt_opb        (pkt_opb[1]),
     .pkt_imm        (action_word),
     .cp_valid       (cp_valid[1]),
-    .cp_write       (cp_write),
-    .cp_space       (cp_space),
-    .cp_addr        (cp_addr),
-    .cp_half_enable (cp_half_enable),
-    .cp_wdata       (cp_wdata),
+    .cp_write       (cp_write[1]),
+    .cp_space       (cp_space[1]),
+    .cp_addr        (cp_addr[1]),
+    .cp_half_enable (cp_half_enable[1]),
+    .cp_wdata       (cp_wdata[1]),
     .cp_rvalid      (cp_rvalid[1]),
     .cp_rdata       (cp_rdata[1]),
     .res_valid      (unit_valid[1]),
@@ -286,11 +304,11 @@ module salu
     .pkt_opb        (pkt_opb[2]),
     .pkt_imm        (action_word),
     .cp_valid       (cp_valid[2]),
-    .cp_write       (cp_write),
-    .cp_space       (cp_space),
-    .cp_addr        (cp_addr),
-    .cp_half_enable (cp_half_enable),
-    .cp_wdata       (cp_wdata),
+    .cp_write       (cp_write[2]),
+    .cp_space       (cp_space[2]),
+    .cp_addr        (cp_addr[2]),
+    .cp_half_enable (cp_half_enable[2]),
+    .cp_wdata       (cp_wdata[2]),
     .cp_rvalid      (cp_rvalid[2]),
     .cp_rdata       (cp_rdata[2]),
     .res_valid      (unit_valid[2]),
@@ -311,11 +329,11 @@ module salu
     .pkt_opb        (pkt_opb[3]),
     .pkt_imm        (action_word),
     .cp_valid       (cp_valid[3]),
-    .cp_write       (cp_write),
-    .cp_space       (cp_space),
-    .cp_addr        (cp_addr),
-    .cp_half_enable (cp_half_enable),
-    .cp_wdata       (cp_wdata),
+    .cp_write       (cp_write[3]),
+    .cp_space       (cp_space[3]),
+    .cp_addr        (cp_addr[3]),
+    .cp_half_enable (cp_half_enable[3]),
+    .cp_wdata       (cp_wdata[3]),
     .cp_rvalid      (cp_rvalid[3]),
     .cp_rdata       (cp_rdata[3]),
     .res_valid      (unit_valid[3]),

@@ -22,6 +22,7 @@ module salu_control
   output logic        config_clear,
   output logic [31:0] config_data,
   output logic [3:0]  table_write,
+  output logic [3:0]  table_read,
   output logic [3:0]  seed_write,
   output logic [3:0]  config_slot,
   output logic [1:0]  config_register,
@@ -35,12 +36,12 @@ module salu_control
   output logic [63:0] ram_write_data,
   input  logic [63:0] ram_read_data,
 
-  // Unit control-plane ports
-  output logic        cp_write,
-  output logic        cp_space,
-  output logic [8:0]  cp_addr,
-  output logic [1:0]  cp_half_enable,
-  output logic [63:0] cp_wdata,
+  // Access fields for the unit ports
+  output logic        access_write,
+  output logic        access_space,
+  output logic [8:0]  access_address,
+  output logic [1:0]  access_half_enable,
+  output logic [31:0] access_data,
   input  logic [3:0]  cp_rvalid,
   input  logic [63:0] cp_rdata [4]
 );
@@ -150,12 +151,28 @@ module salu_control
     end
   end
 
+  // Register the unit read selects
+  // A unit access completes six cycles after acceptance at the earliest, and the address holds until
+  // then, so the selects of its read data are decoded ahead, off the path from the partition pins. Each
+  // half of each unit's word has a select of its own, and so has the snapshot's high half.
+  logic [3:0] read_low;
+  logic [3:0] read_high;
+  logic [3:0] read_snapshot;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      read_low[u] <= (target_unit == 2'(u)) & ~(hit_array & high_half);
+      read_high[u] <= (target_unit == 2'(u)) & hit_array & high_half;
+      read_snapshot[u] <= (target_unit == 2'(u)) & hit_array & ~write & ~high_half;
+    end
+  end
+
   // Track injected accesses until they commit
   logic unit_in_flight;
   logic ram_read_in_flight;
   logic unit_done;
 
-  assign unit_done = unit_in_flight & cp_rvalid[target_unit];
+  assign unit_done = unit_in_flight & |(cp_rvalid & (read_low | read_high));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,6 +197,7 @@ module salu_control
 
   for (genvar u = 0; u < 4; u++) begin : g_config
     assign table_write[u] = local_write & hit_table & (address[9:8] == 2'(u));
+    assign table_read[u] = hit_table & (address[9:8] == 2'(u));
     assign seed_write[u] = local_write & hit_seed & (address[3:2] == 2'(u));
   end
 
@@ -196,46 +214,47 @@ module salu_control
   assign ram_word = address[11:3];
   assign ram_write_data = {wdata, staging};
 
-  // Drive the unit ports from stable registers
-  // The access fields hold from acceptance to completion, which lets these load every cycle.
-  assign cp_write = write;
-  assign cp_wdata = {wdata, wdata};
-
-  always_ff @(posedge clk) begin
-    cp_space <= hit_store;
-    cp_addr <= hit_array ? address[11:3] : {3'b000, address[7:4], address[3:2]};
-    cp_half_enable <= {high_half, ~high_half};
-  end
+  // Hand the access fields to the lanes
+  // Each lane copies them into the port registers beside its partition.
+  assign access_write = write;
+  assign access_space = hit_store;
+  assign access_address = hit_array ? address[11:3] : {3'b000, address[7:4], address[3:2]};
+  assign access_half_enable = {high_half, ~high_half};
+  assign access_data = wdata;
 
   // Select the read data of the finishing access
   logic [31:0] local_data;
-  logic [63:0] unit_word;
   logic [31:0] unit_half;
+  logic [31:0] unit_snapshot;
   logic [31:0] ram_half;
 
+  // The hits are exclusive, and each lane answers only its own table read.
   always_comb begin
-    local_data = 32'd0;
+    local_data = table_data[0] | table_data[1] | table_data[2] | table_data[3];
     if (hit_snapshot) begin
-      local_data = snapshot;
+      local_data = local_data | snapshot;
     end
     if (hit_seed) begin
-      local_data = {23'd0, seed[address[3:2]]};
-    end
-    if (hit_table) begin
-      local_data = table_data[address[9:8]];
+      local_data = local_data | {23'd0, seed[address[3:2]]};
     end
   end
 
-  assign unit_word = cp_rdata[target_unit];
-  assign unit_half = hit_array & high_half ? unit_word[63:32] : unit_word[31:0];
+  always_comb begin
+    unit_half = 32'd0;
+    unit_snapshot = 32'd0;
+    for (int u = 0; u < 4; u++) begin
+      unit_half = unit_half | {32{read_low[u]}} & cp_rdata[u][31:0] | {32{read_high[u]}} & cp_rdata[u][63:32];
+      unit_snapshot = unit_snapshot | {32{read_snapshot[u]}} & cp_rdata[u][63:32];
+    end
+  end
   assign ram_half = high_half ? ram_read_data[63:32] : ram_read_data[31:0];
 
   // Capture the low read's high half
   always_ff @(posedge clk) begin
     if (reset) begin
       snapshot <= 32'd0;
-    end else if (unit_done & hit_array & ~write & ~high_half) begin
-      snapshot <= unit_word[63:32];
+    end else if (unit_done & |read_snapshot) begin
+      snapshot <= unit_snapshot;
     end else if (ram_read_in_flight & ~high_half) begin
       snapshot <= ram_read_data[63:32];
     end

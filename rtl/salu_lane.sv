@@ -14,17 +14,28 @@ module salu_lane
   input  logic         config_clear,
   input  logic [31:0]  config_data,
   input  logic         table_write,
+  input  logic         table_read,
   input  logic         seed_write,
   input  logic [3:0]   config_slot,
   input  logic [1:0]   config_register,
   output logic [31:0]  table_data,
   output logic [8:0]   seed,
+  input  logic         access_write,
+  input  logic         access_space,
+  input  logic [8:0]   access_address,
+  input  logic [1:0]   access_half_enable,
+  input  logic [31:0]  access_data,
   output logic         pkt_valid,
   output logic [3:0]   pkt_slot,
   output logic [8:0]   pkt_index,
   output logic [31:0]  pkt_opa,
   output logic [31:0]  pkt_opb,
-  output logic         cp_valid
+  output logic         cp_valid,
+  output logic         cp_write,
+  output logic         cp_space,
+  output logic [8:0]   cp_addr,
+  output logic [1:0]   cp_half_enable,
+  output logic [63:0]  cp_wdata
 );
 
   logic [3:0]  select_a [SLOT_COUNT];
@@ -32,6 +43,7 @@ module salu_lane
   logic        slot_enable [SLOT_COUNT];
   logic [31:0] mask_a [SLOT_COUNT];
   logic [31:0] mask_b [SLOT_COUNT];
+  logic [31:0] slot_data;
 
   salu_slot_table u_table (
     .clk             (clk),
@@ -42,7 +54,7 @@ module salu_lane
     .write_seed      (seed_write),
     .access_slot     (config_slot),
     .access_register (config_register),
-    .read_data       (table_data),
+    .read_data       (slot_data),
     .select_a        (select_a),
     .select_b        (select_b),
     .slot_enable     (slot_enable),
@@ -50,6 +62,10 @@ module salu_lane
     .mask_b          (mask_b),
     .seed            (seed)
   );
+
+  // Answer a table read only when this lane is addressed
+  // The core side then merges the four lanes with an OR instead of a multiplexer.
+  assign table_data = {32{table_read}} & slot_data;
 
   // Look up the header's slot
   // A slot at or above SLOT_COUNT matches no entry and reads as disabled.
@@ -140,5 +156,20 @@ module salu_lane
       cp_valid <= operand_cp;
     end
   end
+
+  // Copy the control-plane access fields beside the partition
+  // The core side holds them from acceptance to completion, and an access reaches the unit's port
+  // registers at least three cycles after acceptance, so these load every cycle.
+  logic [31:0] access_word;
+
+  always_ff @(posedge clk) begin
+    cp_write <= access_write;
+    cp_space <= access_space;
+    cp_addr <= access_address;
+    cp_half_enable <= access_half_enable;
+    access_word <= access_data;
+  end
+
+  assign cp_wdata = {access_word, access_word};
 
 endmodule
