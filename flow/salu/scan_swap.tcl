@@ -55,3 +55,10 @@ puts "Scan swap: $swapped flops replaced by scan flops, [llength $kept] synchron
 foreach name [lsort $kept] {
   puts "Scan swap: kept $name"
 }
+
+# Read the constraints again
+# The swap replaces every flop, so the exceptions that name flops by instance would be left out of the
+# constraints that the floorplan writes, and placement would time the bridge's held fields against the
+# closest pair of clk and pclk edges.
+read_sdc $::env(TOP_SDC)
+puts "Scan swap: constraints read again from $::env(TOP_SDC)"
