@@ -54,9 +54,10 @@ export PDN_TCL = $(salu_flow)/pdn.tcl
 
 # Scan
 # The top's own flops form chains 8 to 14 on clk and chain 15 on pclk, as the constraints assume. The
-# partitions' chains 0 to 7 pass through to their ports.
+# partitions' chains 0 to 7 pass through to their ports. After global placement the lanes' port
+# registers move beside their partitions first, and the chains are stitched by the new places.
 export POST_FLOORPLAN_TCL = $(salu_flow)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(salu_flow)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(salu_flow)/post_global_place.tcl
 export TOP_SCAN_CORE_CHAINS = 8 9 10 11 12 13 14
 export TOP_SCAN_APB_CHAINS = 15
 export TOP_SCAN_LENGTH = 800
