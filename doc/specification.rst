@@ -109,9 +109,9 @@ registered at edge 5.
        pending control-plane access waits in the core side's own registers.
    * - 2
      - ``salu``
-     - Per unit, operands A and B from the crossbar, the slot and the use
-       bit, or an injected control-plane access. The action RAM captures
-       its address.
+     - Per unit, operands A and B from the crossbar, each also under its
+       mask for the hash, the slot and the use bit, or an injected
+       control-plane access. The action RAM captures its address.
    * - 3
      - ``salu``
      - Per unit, the index from the hash, with the slot, A, B and the use
@@ -534,6 +534,15 @@ memories along the die's outer edges. Mirroring about the x axis keeps every
 partition's inputs on the west and outputs on the east, so data flows west
 to east in every copy.
 
+Each lane's registers that drive its partition alone (the edge-3 packet
+fields and the lane's copy of the control-plane fields) stand beside that
+partition's west pins, at the height of the pin that each drives. For the
+west column they are at the east edge of the west band. For the east column
+they are in the column channel, which keeps rows of 5.87 um for them
+between the partitions' halos. The wires that cross the west column then
+start at the lane's edge-2 registers and end at edge 3, and every
+partition input is a short wire from its register.
+
 Partition
 ---------
 
@@ -813,8 +822,8 @@ column, and the near column has slack.
    * - ``pkt_*``, ``cp_*`` inputs, ``func``
      - 350 ps outside
      - -50 ps
-     - An east-column input starts at an edge-3 register in the west band
-       and crosses the west column on M6 and M7. The 423 ps left inside
+     - Every input starts at an edge-3 register beside the partition's west
+       pins, in the column channel for the east column. The 423 ps left inside
        covers the pin-to-register paths and the array's read address, which
        must meet the macro's setup after the early tap.
    * - ``res_*``, ``func``
@@ -1100,6 +1109,11 @@ The first plan was refined in these points, each for the reason given.
      - A timed-out access followed by a core reset was answered ``OKAY``.
    * - ``ACTION[w].LO`` writes go to a staging register.
      - The action RAM macro has no write mask.
+   * - Each lane registers its own copy of the control-plane fields for its
+       unit, and the hash reads operands masked at edge 2.
+     - At 800 ps the shared field registers could not reach four partitions
+       across the die in one cycle, and the mask's AND left too little of
+       the hash's cycle for the wire to an east-column partition.
 
 The plan also left these points open, and this specification fixes them.
 
