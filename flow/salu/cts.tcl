@@ -65,8 +65,8 @@ proc place_fixed {inst x y} {
 }
 
 # Place the trunk's root at the crossing
-# The wire from the clk pin runs north up the column channel, which has no rows, and the root buffer
-# stands where the channels cross. It drives the register tree, and later the partition and RAM taps.
+# The wire from the clk pin runs north up the column channel, and the root buffer stands where the
+# channels cross. It drives the register tree, and later the partition and RAM taps.
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_root]
 set root_x [expr {int($crossing_x) - [[$root getMaster] getWidth] / 2}]
 place_fixed $root $root_x [expr {int($crossing_y)}]
