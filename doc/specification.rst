@@ -500,8 +500,8 @@ holds more than 800 flops. Each partition has two chains, which pass to top
 ports unchanged (bit 2u + c of ``scan_in`` and ``scan_out`` is chain c of
 unit u). The top's own eight chains are bits 8 to 15: seven on ``clk`` and
 bit 15 on ``pclk``. The chain counts are constants in ``salu_pkg``. At 12
-instruction slots the top has 5,307 ``clk`` flops, which six chains would
-hold at 885 each, so it has seven ``clk`` chains of up to 759 flops.
+instruction slots the top has 5,487 ``clk`` flops, which six chains would
+hold at 915 each, so it has seven ``clk`` chains of up to 784 flops.
 
 Clock gates, memories and synchronizers are instantiated only through the
 wrappers ``salu_clock_gate``, ``salu_regfile``, ``salu_ram`` and
