@@ -24,6 +24,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make xprop       four-state start simulation"
 	@echo "make monitors    testbench runs with the pin monitors bound into the RTL"
+	@echo "make commit-sweep  APB write commits swept through the pclk cycle around a core reset"
 	@echo "make signoff     every level to GDS, the sign-off command and the own checks (outside CI)"
 	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
 	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
@@ -65,6 +66,11 @@ xprop:
 monitors:
 	tools/monitors.sh
 
+# Commit sweep of the top level
+.PHONY: commit-sweep
+commit-sweep:
+	tools/commit_sweep.sh
+
 # What CI runs
 .PHONY: test
 test: function monitors unit-ci early
@@ -74,8 +80,8 @@ test: function monitors unit-ci early
 # Every step runs even when an earlier check fails, and the failing steps are listed at the end. The
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
 SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-clock-slew unit-scan-shift xprop monitors \
-  salu-backend salu-final-check salu-flat-timing salu-clock-report salu-clock-slew salu-scan-shift salu-signoff \
-  salu-ir-estimate
+  commit-sweep salu-backend salu-final-check salu-flat-timing salu-clock-report salu-clock-slew salu-scan-shift \
+  salu-signoff salu-ir-estimate
 SIGNOFF_TOP_CPUS ?= 0-7
 
 .PHONY: signoff
