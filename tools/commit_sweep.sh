@@ -11,7 +11,7 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 # the runs of the extra bench in signoff/salu.toml
 runs=(
   "+phase_ps=100"
-  "+phase_ps=50 +reset_cycles=12"
+  "+phase_ps=50 +reset_cycles=15"
 )
 
 stop() {

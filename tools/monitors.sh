@@ -55,6 +55,10 @@ if ! poppy sim -f "$list" --top salu_tb --lint-only > "$work/build.log" 2>&1; th
   stop "build error, log in $work/build.log"
 fi
 
+# take the core clock period from the design file
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  "$root/designs/salu.json") || stop "no clock period in designs/salu.json"
+
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
@@ -62,7 +66,7 @@ for run in "${runs[@]}"; do
   run_start=$EPOCHREALTIME
   echo "monitors: $name running"
   poppy sim -f "$list" --top salu_tb --seed 1 --threads "$threads" --build-threads "$threads" \
-    $run +period_ns=1 > "$log" 2>&1
+    $run +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$EPOCHREALTIME $run_start" | awk '{ printf "%.1f", $1 - $2 }')
 

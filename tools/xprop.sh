@@ -43,10 +43,14 @@ log=$work/xprop.log
 } > "$list"
 echo "xprop: $(wc -l < "$list") source files from $root"
 
+# take the core clock period from the design file
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  "$root/designs/salu.json") || { echo "xprop: no clock period in designs/salu.json"; echo "xprop: FAIL"; exit 1; }
+
 # simulate in four states
 echo "xprop: simulating +test=xprop, log in $log"
 cd "$root"
-poppy sim -f "$list" --top salu_tb --seed 1 +test=xprop +period_ns=1 > "$log" 2>&1
+poppy sim -f "$list" --top salu_tb --seed 1 +test=xprop +period_ns="$period" > "$log" 2>&1
 status=$?
 grep -E '^\[|FIGURE|BENCH' "$log" | tail -n 12
 
