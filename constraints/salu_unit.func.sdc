@@ -34,10 +34,15 @@ set_load 5 [all_outputs]
 # Delays count from the mean clock arrival at the registers
 set core [at_mean_arrival clk]
 
-# Packet and control-plane inputs, west edge
-set west_inputs [get_ports {pkt_* cp_*} -filter "direction == input"]
-set_input_delay {*}$core -max 350 $west_inputs
-set_input_delay {*}$core -min -50 $west_inputs
+# Packet and control-plane fields, west edge
+set west_fields [get_ports {pkt_valid pkt_slot* pkt_index* pkt_opa* pkt_opb* cp_valid cp_write cp_space cp_addr* cp_half_enable*}]
+set_input_delay {*}$core -max 250 $west_fields
+set_input_delay {*}$core -min -50 $west_fields
+
+# Broadcast immediate and write data, west edge
+set west_words [get_ports {pkt_imm* cp_wdata*}]
+set_input_delay {*}$core -max 350 $west_words
+set_input_delay {*}$core -min -50 $west_words
 
 # Control-plane answer, west edge
 set west_outputs [get_ports cp_* -filter "direction == output"]

@@ -18,14 +18,24 @@ sdc = ["constraints/salu_unit.shift.sdc"]
 
 # Partition budgets, derived in the specification's section on port budgets
 [[timing.port]]
-name = "pkt_*"
+name = "pkt_imm*"
 modes = ["func"]
 input_ns = [-0.05, 0.35]
 
 [[timing.port]]
-name = "cp_*"
+name = "cp_wdata*"
 modes = ["func"]
 input_ns = [-0.05, 0.35]
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["func"]
+input_ns = [-0.05, 0.25]
+
+[[timing.port]]
+name = "cp_*"
+modes = ["func"]
+input_ns = [-0.05, 0.25]
 output_ns = [-0.05, 0.45]
 
 [[timing.port]]
