@@ -16,10 +16,12 @@ proc extract_and_count {stage} {
         setup [worst_slack -max] \
         setup_tns [total_negative_slack -max] \
         hold [worst_slack -min] \
-        hold_tns [total_negative_slack -min] \
-        slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]]
+        hold_tns [total_negative_slack -min]]
+    lift_scan_enable
+    dict set counts slew [sta::max_slew_violation_count]
+    dict set counts capacitance [sta::max_capacitance_violation_count]
+    dict set counts fanout [sta::max_fanout_violation_count]
+    hold_scan_enable
     puts [format "ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew, %d capacitance and %d fanout violations" \
         $stage [dict get $counts setup] [dict get $counts setup_tns] [dict get $counts hold] [dict get $counts hold_tns] \
         [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
@@ -47,7 +49,9 @@ if {$failing} {
     # new and resized cells are legalized, so the routes of the rest stay valid.
     remove_fillers
     global_route -start_incremental
+    lift_scan_enable
     repair_design
+    hold_scan_enable
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
     set locked {}
     foreach inst [$block getInsts] {

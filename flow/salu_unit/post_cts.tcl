@@ -262,6 +262,12 @@ foreach {name pins} $drivers_of {
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
+# Repair the scan enable's tree for slew and load
+lift_scan_enable
+repair_design
+hold_scan_enable
+estimate_parasitics -placement
+
 # Repair setup and hold, with margins
 repair_timing_helper
 detailed_placement
