@@ -43,7 +43,7 @@ has 30% of the 10 ns period on each side.
      - 1
      - south
      - clock
-     - 1,000 ps period
+     - 800 ps period
      - Core clock.
    * - ``pclk``
      - in
@@ -100,56 +100,56 @@ has 30% of the 10 ns period on each side.
      - 1
      - west
      - ``clk``, edge 1
-     - 355 ps
+     - 284 ps
      - A packet is present.
    * - ``hdr_data``
      - in
      - 512
      - west
      - ``clk``, edge 1
-     - 355 ps
+     - 284 ps
      - Container c is ``hdr_data[32c+31:32c]``, c = 0 to 15.
    * - ``match_addr``
      - in
      - 9
      - north
      - ``clk``, edge 1
-     - 445 ps
+     - 356 ps
      - Action word address.
    * - ``match_enable``
      - in
      - 4
      - north
      - ``clk``, edge 1
-     - 445 ps
+     - 356 ps
      - Bit u enables unit u.
    * - ``match_slot``
      - in
      - 16
      - north
      - ``clk``, edge 1
-     - 445 ps
+     - 356 ps
      - Unit u's slot is ``match_slot[4u+3:4u]``.
    * - ``res_valid``
      - out
      - 4
      - east
      - ``clk``, edge 8
-     - 400 ps
+     - 320 ps
      - Bit u is unit u's result valid.
    * - ``res_data``
      - out
      - 128
      - east
      - ``clk``, edge 8
-     - 400 ps
+     - 320 ps
      - Unit u's result is ``res_data[32u+31:32u]``.
    * - ``res_pred``
      - out
      - 4
      - east
      - ``clk``, edge 8
-     - 400 ps
+     - 320 ps
      - Bit u is unit u's predicate.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
@@ -994,8 +994,9 @@ Resets at the ports
 Minimum lengths
 ---------------
 
-``rst_n`` must be low for at least 12 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` cycles, with both clocks running. At power-up you must
+``rst_n`` must be low for at least 15 ``clk`` cycles and ``presetn`` for at
+least 4 ``pclk`` cycles, with both clocks running. At 1,000 ps (release 1.2)
+the ``rst_n`` minimum was 12 cycles. At power-up you must
 assert both. The derivation is in *Surat-SALU specification*, section
 "Resets".
 

@@ -3,7 +3,8 @@ Surat-SALU specification
 ========================
 
 Surat-SALU is the stateful ALU stage of a switch ASIC's match-action
-pipeline. It is built in ASAP7 for a 1.0 GHz core clock. In every cycle it
+pipeline. It is built in ASAP7 for a 1.25 GHz core clock (800 ps), the
+faster speed grade of release 1.2, which was built for 1.0 GHz. In every cycle it
 takes one packet header slice, runs four independent read-modify-write units
 on their own register arrays, and returns four 32-bit results with their
 predicates exactly 8 cycles later. The top level, ``salu``, holds the input
@@ -403,10 +404,13 @@ reset with its request high, correctly answers ``apb_pslverr``. After Z the
 core side would accept the request and run the access, while the APB side
 answers from the acknowledge as soon as it sees the reset end. That answer
 can be ``apb_pslverr`` for an access that then takes effect. The condition
-is Z - F >= 2 Tp + 3 Tc, which is 13 clock periods, so N + 1 >= 13.
+is Z - F >= 2 Tp + 3 Tc. At 800 ps that is 12,400 ps, or 15.5 clock
+periods, so Z - F >= 16 and N + 1 >= 16.
 
-**rst_n must stay low for at least 12** ``clk`` **cycles**, that is 2 Tp +
-2 Tc at the specified clocks.
+**rst_n must stay low for at least 15** ``clk`` **cycles** at 800 ps. At
+1,000 ps (release 1.2) the same condition gave 13 periods and a minimum of
+12 cycles. The minimum follows the ratio of the two clocks, so it must be
+derived again for any other ``clk`` period.
 
 The same length covers the other needs. The synchronous reset lasts at least
 13 periods, far more than the one ``pclk`` period plus a setup window that
@@ -819,13 +823,22 @@ column, and the near column has slack.
      - Maximum
      - Minimum
      - Reason
-   * - ``pkt_*``, ``cp_*`` inputs, ``func``
+   * - packet and control fields (``pkt_valid``, ``pkt_slot``,
+       ``pkt_index``, ``pkt_opa``, ``pkt_opb``, ``cp_valid``, ``cp_write``,
+       ``cp_space``, ``cp_addr``, ``cp_half_enable``), ``func``
+     - 250 ps outside
+     - -50 ps
+     - Every field starts at a lane register beside the partition's west
+       pins. The 523 ps left inside cover the array's read address and
+       enables, which come straight from the pins, meet the macro's setup
+       after the early tap and take the padding that their hold at FF
+       needs.
+   * - ``pkt_imm``, ``cp_wdata``, ``func``
      - 350 ps outside
      - -50 ps
-     - Every input starts at an edge-3 register beside the partition's west
-       pins, in the column channel for the east column. The 423 ps left inside
-       covers the pin-to-register paths and the array's read address, which
-       must meet the macro's setup after the early tap.
+     - The action word is broadcast from the west band to all four
+       partitions, and the write data to the unit that an access names.
+       Both end at registers just inside the pins.
    * - ``res_*``, ``func``
      - 380 ps outside
      - -50 ps
@@ -847,51 +860,43 @@ column, and the near column has slack.
        under case analysis, so every port needs a delay in ``shift`` too.
 
 Each maximum lies between the time that the top takes outside the partition
-in the worst of the four placements and what the partition leaves of the
-period less the 27 ps of setup uncertainty. Both were measured at SS at 800
-ps, outside on the top after its clock tree and repair (placement
-parasitics, partition views), and inside on the routed partition with its
-own parasitics, as the period less the uncertainty, the budget and the worst
-slack of the group's paths. The spare time is split between the levels,
-except at the inputs, whose inside was measured with a tap 30 ps ahead and
-needs about 15 ps more with the 45 ps tap. The ``cp_*`` outputs have none,
-because the top took 473 ps and the partition 353 ps with a 400 ps budget,
-so their budget asks the partition to shorten those paths by about 30 ps and
-the top by about 20 ps.
+in the worst of the four placements and what the partition needs of the
+period less the 27 ps of setup uncertainty. The outside times below were
+measured at SS at 800 ps on the top after its clock tree (placement
+parasitics, the partition's views), against the mean clock arrival at the
+top's registers. The inputs were measured with each lane's registers beside
+its partition, the outputs before the read-back was restructured, so the
+``cp_*`` outputs now have more room at the top than the table shows. The
+fields first shared one 350 ps budget with the data. The array's read
+address then met setup by 4.5 ps on the routed partition and missed hold at
+FF by 11.1 ps, because the repair could not pad it. With 250 ps the
+partition holds at +10.0 ps and meets setup at +29.0 ps (sign-off's slack
+check on the partition alone).
 
-.. list-table:: Time outside and inside the partition at 800 ps, SS, worst of the four placements
+.. list-table:: Time spent outside the partition at 800 ps, SS, worst of the four placements
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
 
    * - Ports
      - Outside (top)
-     - Inside (partition)
-     - Sum, of 773 ps
      - Budget
-   * - ``pkt_*`` inputs
-     - 314.4 ps
-     - 407.5 ps
-     - 721.9 ps
+   * - packet and control fields
+     - 164.3 ps (``pkt_opb`` of ``u_unit2``)
+     - 250 ps
+   * - ``pkt_imm``
+     - 325.0 ps
      - 350 ps
-   * - ``cp_*`` inputs
-     - 344.7 ps
-     - 409.5 ps
-     - 754.2 ps
+   * - ``cp_wdata``
+     - 230.9 ps
      - 350 ps
    * - ``rst_n``
-     - 245.8 ps
-     - 385.0 ps
-     - 630.8 ps
+     - 318.7 ps
      - 360 ps
    * - ``res_*``
      - 343.7 ps
-     - 329.1 ps
-     - 672.8 ps
      - 380 ps
    * - ``cp_*`` outputs
-     - 473.1 ps
-     - 352.7 ps
-     - 825.8 ps
+     - 473.1 ps, before the read-back was restructured
      - 450 ps
 
 The -50 ps minimums cover the FF clock skew between the levels (about 34 ps
@@ -964,117 +969,128 @@ ECO 1: saturating updates
 
 Release 1.2 is release 1.1 with one functional change. Update codes 10 and
 11 become the unsigned saturating add and subtract of *Surat-SALU
-interface* (update operations). Only ``salu_unit`` changes, and the change
-is made as an ECO on release 1.1's routed partition. The partition's
-outline, pins and abstract, the top's RTL and layout, the ports, the
+interface* (update operations). Only ``salu_unit`` changed. The ports, the
 latency of 8 cycles and the throughput are those of release 1.1.
-
-Release 1.1's RTL and scripts stay as they are, so ``make`` still rebuilds
-and signs off release 1.1. The RTL, reference-model and testbench change is
-the patch ``eco/saturate.patch``, which ``make`` applies to a copy of the
-sources under ``build/eco/tree``.
-
-RTL change
-----------
 
 The decoder sets the add flag for codes 0 and 10, the subtract flag for
 codes 1 and 11 and the keep flag for codes 12 to 15, and decodes a
 saturate flag for codes 10 and 11 beside the other operation flags. The
 read stage registers the four saturate flags, one for each update
 operation, in ``read_saturate`` beside ``read_instruction``. Each update
-operation's adder already gives the min and max compare by its carry out.
-Code 10 takes all ones when that carry is 1, and code 11 takes zero when
-it is 0, in front of the update select, so the saturation has the depth of
-the min and max select and the same-index loop gains no stage.
+operation's adder gives the min and max compare by its carry out. Code 10
+takes all ones when that carry is 1, and code 11 takes zero when it is 0,
+in front of the update select, so the saturation has the depth of the min
+and max select and the same-index loop gains no stage.
 
-Layout change
--------------
+Release 1.2 was made as an ECO on release 1.1's routed partition, with the
+RTL change as a patch, its own sign-off configurations and a frozen table
+(commit c30aab3, runs 032 and 033). The change now stands in the sources,
+and the ECO's scripts and configurations have left the main branch. ``make
+release-1.2`` checks that commit out into the build folder and runs its own
+``make signoff`` there.
 
-``eco/saturate_unit.tcl`` works on release 1.1's routed partition database.
-The routed netlist keeps the RTL's register names but none of its gate or
-net names, so ``eco/find_points.py`` first finds the nets that the patch
-needs by their function: it simulates the netlist from random register
-values, 256 vectors at once, and matches every net against each adder's
-carry and sum bits and the selected slot's code bits. Three of the 128 sum
-bits have no net of their own, and the sum bit gated by the add and
-subtract flags stands in for them. The patch then takes these steps:
 
-#. Remove the fillers and open the incremental global route.
-#. Split codes 10 and 11 off the old keep flag's next state, and change
-   the next state of the add, subtract and keep flags to match.
-#. Add the four ``read_saturate`` flops. Each is clocked from the leaf net
-   of the add flag that it extends, on the ungated tree, and never from a
-   memory tap or another clock gate, and takes that flag's scan enable.
-#. For each operation, drive each fill signal (ones, zeros and their
-   complements, from the carry and the code flag) from one strong gate, and
-   put one gate on each sum bit that fills it.
-#. Place each new cell at the mean place of the cells on its nets and
-   legalize it into free sites, with every old cell locked. The script
-   fails if an old cell moved.
-#. Stitch each new flop into the shorter chain, after the chain flop
-   nearest to it.
-#. Remove the wires of every net whose pins changed, route globally and in
-   detail, and put the fillers back.
+The 1.25 GHz grade
+==================
 
-Release 1.1's own ECO round (``flow/salu_unit/eco.tcl``) then repairs setup
-and hold on the extracted layout with the margins of "ECO margins", and the
-final report and the GDS follow as in release 1.1.
+The grade runs the core clock at 800 ps with release 1.2's function, ports,
+registers, address map, latency and throughput. Every target but those in
+the table below stays as it was.
 
-.. list-table:: ECO 1 on the partition (run 032)
+.. list-table:: Targets that the grade changes
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 27 27
 
    * - Figure
-     - Release 1.1
-     - ECO 1
-   * - Placed standard cells
-     - 7,796
-     - 7,993
-   * - Cells added by the patch and by the repair
-     - \-
-     - 180 and 17
-   * - Cells resized by the repair
-     - \-
-     - 11
-   * - Flops, chain 0 and chain 1
-     - 768 and 767
-     - 768 and 771
-   * - Setup at SS, flow extraction
-     - 52.3 ps
-     - 5.9 ps
-   * - Hold at FF, flow extraction
-     - 13.8 ps
-     - 13.8 ps
+     - Release 1.2
+     - 1.25 GHz grade
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 800 ps
+   * - ``hdr_*`` and ``match_*`` input delay
+     - 355 and 445 ps
+     - 284 and 356 ps
+   * - ``res_*`` output delay
+     - 400 ps
+     - 320 ps
+   * - memory power for IR, 128x64 and 256x64
+     - 1.2 and 1.8 mW
+     - 1.5 and 2.25 mW
+   * - slew on clock paths
+     - not limited
+     - 80 ps, every pin of the tree, both modes, SS and FF
+   * - partition cell ceiling
+     - 42,000
+     - 11,400
+   * - minimum ``rst_n`` length
+     - 12 ``clk`` cycles
+     - 15 ``clk`` cycles
 
-The same-index loop is the worst path after the patch, as before it: the
-fill of a sum bit waits for the adder's carry out and adds one gate to the
-bit's path. Setup read -16.1 ps after the patch round and +5.9 ps after the
-repair round, which resized 11 cells.
+The port delays keep their share of the period, because the neighbouring
+stages are budgeted again with this one. Every memory is accessed in every
+cycle, so its assumed power scales with the clock.
 
-Scan chains
------------
+Partition
+---------
 
-The partition's chain 1 grows from 767 to 771 flops, and chain 0 stays at
-768. Both pass unchanged to the top's ports in all four copies, so the
-top's chains from the partitions hold 768 and 771 flops, and its own
-chains are unchanged (at most 759). Every chain stays within 800 flops.
+Release 1.1's worst partition path at SS arrived at 1,050 ps against
+1,107 ps required, and at 800 ps it would need about 150 ps less. That path
+came from a netlist synthesized for 1,000 ps. Synthesized for 800 ps, the
+release 1.2 RTL placed with its loop at +54 ps, and its worst placed path
+was a port path (``cp_valid`` to the port index, -5.0 ps), whose driver
+fed about 80 pins. The update stage was therefore changed only where the
+placed paths asked for it:
 
-Sign-off of the ECO
--------------------
+- The four update adders are Sklansky parallel-prefix adders
+  (``salu_unit_adder``), and the two condition compares are tree
+  comparators (``salu_unit_compare``). The saturation fill stays on each
+  adder's carry out.
+- The immediate register selects on ``pkt_valid`` and the port index has a
+  select of its own, so ``cp_valid`` drives only the array address, the
+  slot and the enables.
+- The write-back word and the result read the registered array word, so
+  the update word drives only the forward mux.
 
-Each level has its own ECO configuration (``signoff/salu_unit_eco.toml``
-and ``signoff/salu_eco.toml``). Each includes the same locked limits and
-targets, takes the patched sources and testbench, and has a ``[frozen]``
-table that starts from release 1.1's layout. The partition's table excepts
-the new cells, the registers whose next state the change redefines (the
-update and array word registers and the add, subtract and keep flags) and
-the three chain flops that follow the new flops. The top's layout of release
-1.2 is a copy of release 1.1's, and the sign-off command refuses a start
-that is the final layout itself, so the top's table starts from release
-1.1's final netlist of the top, keeps its ports, netlist, clock tree and
-logic, and excepts nothing. The equivalence checker proves the ECO netlist
-equal to the patched RTL.
+Moving the operand selections of the compares and updates into the read
+stage, as the plan proposed, would add 64 to 160 flops to a partition whose
+two scan chains already hold 1,539 of their 1,600, and the placed loop did
+not need it, so it was not done. The placed partition met 800 ps with
++45.0 ps, its worst path in the same-index loop.
 
+Top level
+---------
+
+The top's placement at 800 ps with release 1.2's RTL read -311 ps, led by
+the write data, address and read data of the control plane, which one set
+of registers shared with all four partitions, and by the hash into the far
+column's index registers. These were changed within their stages:
+
+- The lane registers its operands under the hash masks at edge 2, so the
+  hash's cycle holds only the parity trees.
+- Each lane keeps its own copy of the control-plane fields for its unit,
+  loaded in every cycle. An access reaches the unit's port registers at
+  least three cycles after it is accepted, so the copy is always current.
+- The read-back selects are registered a cycle ahead, since a unit access
+  completes six cycles after its acceptance at the earliest, and lanes and
+  units are merged by OR.
+- Each lane's registers that drive its partition alone are placed beside
+  that partition's west pins (see "Floorplan").
+
+The placed top then met 800 ps with +25.6 ps.
+
+Clocks, scan and power
+----------------------
+
+The constraints limit the slew on clock paths to 80 ps in both modes. The
+scan enable is held constant in each mode, and the layout flow repairs hold
+in the shift mode as well as the functional one, so hold buffers go only
+where a mode times a path (see "Modes and scan"). Both modes hold the scan
+enable constant, so the flow's design-rule repair would pass its tree by,
+and the partition lifts the case analysis for that repair alone.
+
+The register arrays' taps keep their lead of 40 to 50 ps at SS, which hold
+sets, and the arrays are listed as registers clocked apart (see
+"Clocking"). Power and the grids are given under "Power".
 
 Decisions
 =========
@@ -1133,7 +1149,7 @@ The plan also left these points open, and this specification fixes them.
        sees the request low.
      - These bound the acknowledge pulse that a late commit can leave after
        an APB reset, which sets the minimum ``presetn`` length.
-   * - ``rst_n`` must be low for at least 12 ``clk`` cycles and ``presetn``
+   * - ``rst_n`` must be low for at least 15 ``clk`` cycles at 800 ps and ``presetn``
        for at least 4 ``pclk`` cycles.
      - These are the minimums derived under "Resets" from the
        synchronizers, the plain flops, the pipeline and the handshake.
