@@ -680,7 +680,11 @@ top 2%, because the drops of the two levels add.
 The partition's grid has rails on M1 and M2 along the rows and vertical
 straps on M5 over the whole outline, including the macros, whose M4 power
 pins are joined to the straps. The M5 straps are the partition's power pins,
-0.408 um wide at a 5.4 um pitch for each rail. The top's grid adds
+0.408 um wide at a 2.7 um pitch for each rail. The rows in the channels
+between the register arrays are fed only along their M2 rails, and at a
+5.4 um pitch the far end of the west channel's top row lay 4 um from its
+strap. At 2.7 um no channel row lies more than about 1.4 um from a strap of
+its rail. The straps then take about a third of M5. The top's grid adds
 horizontal straps on M8 and vertical straps on M9, which reach the
 partitions' M5 straps and the bands' own grid through via stacks. In this
 kit M8 and M9 have the sheet resistance of M7 (0.40 ohm a square), so both
@@ -695,14 +699,49 @@ from VDD in both, so the two rails form a checkerboard centred on the die.
 Each bump lands on a 12 um pad that joins the M9 straps of its rail under
 it. This array stands for the chip's bump distribution above the stage.
 
-Each 128x64 macro counts 1.2 mW and each 256x64 macro 1.8 mW, added to the
-power of its typical-only view. The sustained workload gives 30.1 mW for
-each partition (run 115) and 137.4 mW for the stage (run 025), both
-estimates, about 4.8 W/mm2, four times the plan's first figure. The sign-off
-analysis at the top loads each partition copy at the middle of each of its
-M5 supply pins, so the width of those pins sets much of the top's drop. At
-these powers the partition drops 0.91% (run 115) and the top 1.69% (run
-025), on the worse rail of each.
+Each 128x64 macro counts 1.5 mW and each 256x64 macro 2.25 mW at the
+800 ps clock, added to the power of its typical-only view. The sustained
+workload gives 37.6 mW for each partition and 171.3 mW for the stage, about
+6 W/mm2. The sign-off analysis at the top loads each partition copy at the
+middle of each of its M5 supply pins, so the width and number of those pins
+set much of the top's drop. Twice as many pins carry half the current each,
+which lowers the top's drop over the partitions as well as the partition's
+own.
+
+All figures in the table are estimates, because the memories have
+typical-only views and assumed power. The top's figures count each partition
+copy at its own 37.6 mW.
+
+.. list-table:: Worst static drop at 800 ps
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Level
+     - Rail
+     - Straps every 5.4 um
+     - Straps every 2.7 um
+   * - ``salu_unit``
+     - VDD
+     - 0.76%
+     - 0.31%
+   * - ``salu_unit``
+     - VSS
+     - 1.00%
+     - 0.52%
+   * - ``salu``
+     - VDD
+     - about 1.8%, scaled from 1.0 GHz
+     - 1.36%
+   * - ``salu``
+     - VSS
+     - about 2.1%, scaled from 1.0 GHz
+     - 1.51%
+
+The partition's worst point was the array clock drivers in the top row of
+the west channel, and is now the same row of the east channel. The top's
+worst points are the western action RAM and the partitions of the east
+column, within 0.02 mV of each other on VSS. Its M8 and M9 mesh and its
+stacks are unchanged.
 
 
 Sizes and margins
