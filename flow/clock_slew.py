@@ -12,7 +12,7 @@ parser.add_argument("reports", nargs="+", help="one report per mode and corner, 
 arguments = parser.parse_args()
 
 HEADER = re.compile(r"# Clock slew of (\S+), mode (\S+), corner (\S+), ps")
-LINE = re.compile(r"(\S+) (port|buffer|gate|mux|logic|register|macro) (none|-?\d+\.\d+) (none|-?\d+\.\d+)")
+LINE = re.compile(r"(\S+) (port|partition|buffer|gate|mux|logic|register|macro) (none|-?\d+\.\d+) (none|-?\d+\.\d+)")
 TRAILER = re.compile(r"# End of report, (\d+) pins")
 
 errors = []

@@ -37,7 +37,9 @@ report_parasitic_annotation
 # Walk each clock from its source through the tree
 # The walk follows the netlist, not the timer's clock network, so a branch that case analysis stops
 # is still listed. It passes buffers, inverters, delay cells, clock gates (from CLK only) and any
-# other combinational cell such as a mux, and ends at the clock pins of registers and memories.
+# other combinational cell such as a mux, and ends at the clock pins of registers and memories. At a
+# partition's clock pin it goes on along the net inside the partition, and never through the
+# partition's outputs.
 proc pin_kind {cell} {
   set ref [get_property $cell ref_name]
   switch -regexp -- $ref {
@@ -61,7 +63,12 @@ foreach clock [all_clocks] {
 while {[llength $pending]} {
   set pin [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set net [get_nets -quiet -of_objects $pin]
+  set pin_name [get_full_name $pin]
+  if {[dict get $found $pin_name] eq "partition"} {
+    set net [get_nets -quiet $pin_name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
   if {![llength $net]} {
     continue
   }
@@ -71,6 +78,11 @@ while {[llength $pending]} {
       continue
     }
     set cell [get_cells -of_objects $load]
+    if {[get_property $cell is_hierarchical]} {
+      dict set found $name partition
+      lappend pending $load
+      continue
+    }
     set kind [pin_kind $cell]
     dict set found $name $kind
     if {$kind in {register macro} || ($kind eq "gate" && [get_property $load lib_pin_name] ne "CLK")} {
