@@ -152,7 +152,9 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
   }
   set ranked [lsort -real -index 1 $ranked]
 
+  # Keep the tap's own input sharp too, since a far tap can leave a slow edge on its long input wire
   set chosen {}
+  set fallback {}
   foreach candidate [lrange $ranked 0 1] {
     set net [lindex $candidate 0]
     $input disconnect
@@ -167,11 +169,21 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
         if {[get_property $pin slew_max_rise] > 45.0} {
           continue
         }
+        if {![llength $fallback] || abs($arrival - $aim) < abs([lindex $fallback 3] - $aim)} {
+          set fallback [list $net $tap_cell $driver_cell $arrival]
+        }
+        if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 60.0} {
+          continue
+        }
         if {![llength $chosen] || abs($arrival - $aim) < abs([lindex $chosen 3] - $aim)} {
           set chosen [list $net $tap_cell $driver_cell $arrival]
         }
       }
     }
+  }
+  if {![llength $chosen]} {
+    utl::warn FLW 964 "No tap of $pin_name keeps its input under 60 ps; taking the nearest aim"
+    set chosen $fallback
   }
   lassign $chosen net tap_cell driver_cell arrival
   $input disconnect
