@@ -179,7 +179,7 @@ salu-clock-slew:
 .PHONY: salu-signoff
 salu-signoff:
 	test -f $(SALU_ROOT)/build/signoff/salu_unit/report.json
-	cd $(SALU_ROOT) && $(SALU_PIN) signoff run signoff/salu.toml -j $(SALU_THREADS) --out build/signoff/salu
+	cd $(SALU_ROOT) && $(SALU_PIN) signoff run signoff/salu.toml -j $(SALU_THREADS) --out build/signoff/salu $(SIGNOFF_FLAGS)
 
 # Scan shift simulation of the routed top
 # Every chain of the assembled design is shifted at once, each on its own clock: the partitions' chains

@@ -194,7 +194,7 @@ unit-picture: $(UNIT_PICTURE_DEF)
 # Whole sign-off of the partition
 .PHONY: unit-signoff
 unit-signoff: unit-final unit-views
-	signoff run signoff/salu_unit.toml -j $(THREADS) --out build/signoff/salu_unit
+	signoff run signoff/salu_unit.toml -j $(THREADS) --out build/signoff/salu_unit $(SIGNOFF_FLAGS)
 
 # Final checks of the routed partition: hold buffers and SLVT share
 # UNIT_CHECK_DEF names another DEF to check.
