@@ -26,6 +26,7 @@ help:
 	@echo "make monitors    testbench runs with the pin monitors bound into the RTL"
 	@echo "make commit-sweep  APB write commits swept through the pclk cycle around a core reset"
 	@echo "make signoff     every level to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make release-1.2 release 1.2 rebuilt and signed off from its own commit in build/release-1.2 (outside CI)"
 	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
 	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
 

@@ -18,6 +18,15 @@ report, and run 025 for the top's sign-off on that layout, all of release
 given under "Release 1.2". Power and IR drop are estimates, for the reasons
 given under "Power".
 
+These notes describe release 1.2 at 1,000 ps (commit c30aab3), the release
+that is signed off and handed off. The main branch now builds the 1.25 GHz
+grade, which is not yet signed off or handed off. Its port delays, partition
+budgets, memory power and clock-slew limit are given in *Surat-SALU
+specification*, section "The 1.25 GHz grade", and its runs in ``runs/``. You
+get release 1.2's views from its own commit: ``make release-1.2`` checks it
+out into ``build/release-1.2`` and runs its ``make signoff``, after which its
+``make eco-handoff`` writes them there.
+
 
 Hand-off views
 ==============

@@ -809,11 +809,20 @@ datapath's horizontal wires, and snaps to the site grid (0.054 x 0.270 um):
 RTL freeze
 ----------
 
-The RTL is frozen, with these outlines. After freeze an RTL change needs a
+The RTL of the 1.25 GHz grade is frozen after its first full pass (runs 035
+and 036), with the outlines below. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Each level's sign-off
 configuration holds its die area as a goal.
 
-.. list-table:: Frozen outlines
+The frozen partition synthesizes to 1,059.0 um2 of standard cells after
+scan, which with the four register arrays fills 56.8% of release 1.2's
+core. That lies within the floorplan's tolerance of two points around 56%.
+An outline at exactly 56% would have a core of 74.79 x 52.11 um, 1.3%
+larger, and its height would move the top's outline, so the outlines of
+release 1.2 are kept. The top's outline follows from the partition's, and
+its channels stay at 8.03 and 9.67 um.
+
+.. list-table:: Frozen outlines of the 1.25 GHz grade
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -824,11 +833,14 @@ configuration holds its die area as a goal.
    * - ``salu_unit``
      - 76.734 x 53.73 um (4,122.92 um2)
      - 74.574 x 51.57 um (3,845.8 um2)
-     - 56.0% (1,030.1 um2 of cells after scan and 1,123.6 um2 of macros)
+     - 56.8% (1,059.0 um2 of cells after scan and 1,123.6 um2 of macros)
    * - ``salu``
      - 238.68 x 119.34 um (28,484.0712 um2)
      - 236.52 x 117.18 um (27,715.4 um2)
      - four partitions, two action RAMs and the top's own cells
+
+Release 1.2 was frozen with the same outlines at 1,030.1 um2 of partition
+cells after scan (56.0%).
 
 Top outline
 -----------

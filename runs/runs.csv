@@ -43,3 +43,7 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 029-release-1.1,2026-12-24,signoff,0.126,0.000,0.011,0,0,3705,21951
 032-eco1-saturating-updates,2026-12-24,signoff,0.016,0.000,0.013,0,0,1225,7993
 033-release-1.2,2026-12-25,signoff,0.126,0.000,0.011,0,0,3705,21951
+116-unit-loop-800ps,2026-12-25,place,0.045,0.000,,,,,5914
+034-top-800ps-placement,2026-12-25,place,0.026,0.000,,3,,,15637
+117-unit-constraints-800ps,2026-12-25,signoff,0.029,0.000,0.010,,0,1228,8186
+035-first-pass-800ps,2026-12-25,signoff,0.049,0.000,0.011,,0,3722,21282

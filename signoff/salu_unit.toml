@@ -91,7 +91,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Outline frozen with the RTL
+# Outline frozen with the RTL of the 1.25 GHz grade
 # The die is 76.734 x 53.73 um, as the specification's section "RTL freeze" declares.
 [[goal]]
 figure = "die_area_um2"
