@@ -193,7 +193,10 @@ foreach round {first second third} {
         set ranked [lsort -real -index 1 $ranked]
 
         # Try the nearest taps with each pair of sizes
+        # The tap's own input must stay sharp too, since a far tap leaves a slow edge on its long input
+        # wire, and the routed edge there came out up to 20 ps slower than this estimate.
         set best {}
+        set fallback {}
         foreach candidate [lrange $ranked 0 2] {
             set tap_net [lindex $candidate 0]
             set input [$tap findITerm A]
@@ -210,6 +213,12 @@ foreach round {first second third} {
                     if {[get_property $clock_pin slew_max_rise] > 50.0} {
                         continue
                     }
+                    if {![llength $fallback] || abs($lead - $lead_aim) < abs([lindex $fallback 3] - $lead_aim)} {
+                        set fallback [list $tap_net $tap_cell $driver_cell $lead]
+                    }
+                    if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 62.0} {
+                        continue
+                    }
                     if {![llength $best] || abs($lead - $lead_aim) < abs([lindex $best 3] - $lead_aim)} {
                         set best [list $tap_net $tap_cell $driver_cell $lead]
                     }
@@ -218,6 +227,10 @@ foreach round {first second third} {
         }
 
         # Keep the best
+        if {![llength $best]} {
+            utl::warn FLW 952 "No tap of $name keeps its input under 62 ps; taking the nearest lead"
+            set best $fallback
+        }
         lassign $best tap_net tap_cell driver_cell lead
         set input [$tap findITerm A]
         $input disconnect
@@ -226,8 +239,9 @@ foreach round {first second third} {
         $driver swapMaster [[ord::get_db] findMaster $driver_cell]
         place_in_channel $tap $inst 1
         place_in_channel $driver $inst 0
-        puts [format "Register-array tap, %s round: %s on %s by %s and %s, %.1f ps ahead of its earliest driving register (%.1f ps)" \
-            $round $name $tap_net $tap_cell $driver_cell $lead $earliest]
+        estimate_parasitics -placement
+        puts [format "Register-array tap, %s round: %s on %s by %s and %s, %.1f ps ahead of its earliest driving register (%.1f ps), tap input %.1f ps" \
+            $round $name $tap_net $tap_cell $driver_cell $lead $earliest [get_property [get_pins [$tap getName]/A] slew_max_rise]]
         if {$round eq "third" && ($lead < $lead_min || $lead > $lead_max)} {
             utl::warn FLW 951 [format "No tap gives %s an estimated lead of %.0f to %.0f ps; best %.1f ps" $name $lead_min $lead_max $lead]
         }
