@@ -26,3 +26,22 @@ define_scene shift_fast -mode shift -liberty [corner_libraries FF fast]
 set_propagated_clock [all_clocks]
 set_mode func
 puts "Constraints: $::env(TOP_SDC) and $::env(TOP_SHIFT_SDC) read against the built tree"
+
+# Lift and set again the scan enable's case analysis
+# Both modes hold scan_en constant, so the design-rule counts and repairs pass its tree by, while sign-off
+# still judges its slew. Design-rule work lifts the case analysis, and timing work sets it again.
+proc lift_scan_enable {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+}
+
+proc hold_scan_enable {} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode func
+}

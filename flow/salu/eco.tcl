@@ -39,15 +39,17 @@ proc extract_and_count {stage} {
         setup [worst_slack -max] \
         setup_tns [total_negative_slack -max] \
         hold [worst_slack -min] \
-        hold_tns [total_negative_slack -min] \
-        slew [sta::max_slew_violation_count] \
-        slew_slack [sta::max_slew_check_slack] \
-        capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]]
+        hold_tns [total_negative_slack -min]]
+    lift_scan_enable
+    dict set counts slew [sta::max_slew_violation_count]
+    dict set counts slew_slack [sta::max_slew_check_slack]
+    dict set counts capacitance [sta::max_capacitance_violation_count]
+    dict set counts fanout [sta::max_fanout_violation_count]
     puts [format "ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d slew (worst slack %.1f ps), %d capacitance and %d fanout violations" \
         $stage [dict get $counts setup] [dict get $counts setup_tns] [dict get $counts hold] [dict get $counts hold_tns] \
         [dict get $counts slew] [dict get $counts slew_slack] [dict get $counts capacitance] [dict get $counts fanout]]
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+    hold_scan_enable
     return $counts
 }
 
@@ -77,6 +79,7 @@ if {[failing $before]} {
     # than any limit asks. The repair times the nets that it changes on estimates, which can fall short
     # of the extraction (353 against 380 ps at the end of a 120 um enable net), so it keeps a fifth of
     # each limit in hand.
+    lift_scan_enable
     set repaired [limit_violations]
     puts "ECO: [dict size $repaired] nets over a limit: [dict values $repaired]"
     remove_fillers
@@ -94,6 +97,7 @@ if {[failing $before]} {
             $net setDoNotTouch 0
         }
     }
+    hold_scan_enable
 
     # Repair setup and hold where they are within their margins
     # Hold repair also pads every end under its margin (175 buffers on the routed top at 5 ps), so it runs

@@ -152,7 +152,8 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
   }
   set ranked [lsort -real -index 1 $ranked]
 
-  # Keep the tap's own input sharp too, since a far tap can leave a slow edge on its long input wire
+  # Keep the tap's own input sharp too, since a far tap can leave a slow edge on its long input wire. The
+  # routed edge there came out up to 25 ps slower than this estimate.
   set chosen {}
   set fallback {}
   foreach candidate [lrange $ranked 0 1] {
@@ -172,7 +173,7 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
         if {![llength $fallback] || abs($arrival - $aim) < abs([lindex $fallback 3] - $aim)} {
           set fallback [list $net $tap_cell $driver_cell $arrival]
         }
-        if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 60.0} {
+        if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 50.0} {
           continue
         }
         if {![llength $chosen] || abs($arrival - $aim) < abs([lindex $chosen 3] - $aim)} {
@@ -182,7 +183,7 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
     }
   }
   if {![llength $chosen]} {
-    utl::warn FLW 964 "No tap of $pin_name keeps its input under 60 ps; taking the nearest aim"
+    utl::warn FLW 964 "No tap of $pin_name keeps its input under 50 ps; taking the nearest aim"
     set chosen $fallback
   }
   lassign $chosen net tap_cell driver_cell arrival
