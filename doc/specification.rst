@@ -623,7 +623,19 @@ registers, which must stand within 5% of the period (40 ps) of the mean
 clock arrival at the port registers, and with this lead they stand about
 50 ps ahead of it. They are therefore listed in the sign-off configuration
 as registers clocked apart. The action RAMs are not on port paths, and
-their tap runs 45 ps ahead.
+their tap aims 45 ps ahead.
+
+Each tap buffer's own input must also meet the 80 ps clock-slew limit, and
+the taps that give the lead lie at the end of a long wire from the tree net
+that they hang on, where the routed edge came out up to 25 ps slower than
+the placement estimate (run 036). The tap search therefore keeps each tap's
+input under 62 ps in the partition and 50 ps at the top, at placement, and
+where no tap with the lead meets that, it takes a later net. In run 037 the
+partition's banks 0 and 1 are clocked 21 to 23 ps after their earliest
+driving flop at SS and banks 2 and 3 37 ps ahead, and the action RAMs are
+the latest clock pins of the top. Their inputs are padded for hold instead.
+This departs from the plan's lead, and the next closure step is a tap branch
+whose buffer stands near its tree net and drives the long wire itself.
 
 Clock tree synthesis estimates wires with M5 and M6 resistance. The trunk is
 routed with double width and spacing: at the top the net from the ``clk`` pin

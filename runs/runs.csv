@@ -48,3 +48,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 117-unit-constraints-800ps,2026-12-25,signoff,0.029,0.000,0.010,,0,1228,8186
 035-first-pass-800ps,2026-12-25,signoff,0.049,0.000,0.011,,0,3722,21282
 036-second-pass-800ps,2026-12-25,signoff,0.052,0.000,0.009,,0,3752,21220
+037-third-pass-800ps,2026-12-25,signoff,0.052,0.000,0.009,,0,3734,21409
