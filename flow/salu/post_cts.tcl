@@ -115,15 +115,60 @@ proc make_branch {name term side {stages 2}} {
 }
 
 
+# Place a RAM's tap beside the pin of a tree net nearest the RAM's clock pin
+# The tap then drives the long wire to the RAM itself, so the tree net only gains a short stub and its
+# own edge stays sharp.
+proc place_tap_at {tap net target} {
+  lassign [$target getAvgXY] - x y
+  set best ""
+  foreach term [$net getITerms] {
+    if {[$term getInst] eq $tap || [[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$term getAvgXY] - tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tx $ty]
+    }
+  }
+  if {$best ne ""} {
+    place_fixed $tap [lindex $best 1] [lindex $best 2]
+    $tap setPlacementStatus PLACED
+  }
+}
+
+# Check the rising slew at the inputs of a branch's cells
+# The input at the end of the branch's long wire may have 50 ps, because routing made such an edge up to
+# 25 ps slower than this estimate. The others sit beside their drivers, route as estimated, and may
+# have 60 ps. Both leave room under the 80 ps limit.
+proc branch_inputs_sharp {cells long} {
+  foreach inst $cells {
+    set limit [expr {$inst eq $long ? 50.0 : 60.0}]
+    if {[get_property [get_pins [$inst getName]/A] slew_max_rise] > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Rising slew at each input of a branch, for the log
+proc branch_input_list {cells} {
+  join [lmap inst $cells { format "%s/A %.1f" [$inst getName] [get_property [get_pins [$inst getName]/A] slew_max_rise] }] ", "
+}
+
 # Size a branch to bring its clock pin nearest an aimed arrival
 # A partition's branch hangs on the root's net, the earliest tap of the tree. A RAM must come later than
 # the root's net allows, so its branch may also hang on an inner net of the tree, but never on one that
 # reaches the registers that drive the RAM, because the branch would load them and move its own aim.
 # The wire from the clk pin to the root is never a tap, because a branch there slows the root's edge
-# and so the whole tree. The delay is then set by the sizes of the two buffers, the HB cells among them.
-proc hang_branch {pin_name tap driver aim {avoid {}}} {
+# and so the whole tree. The delay is then set by the sizes of the buffers, the HB cells among them. A
+# RAM's tap stands by its tree net and drives the wire to the RAM, so it is a buffer and the middle
+# stage sets the delay.
+proc hang_branch {pin_name tap driver cells aim {avoid {}}} {
   set block [ord::get_db_block]
   set input [$tap findITerm A]
+  set target [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+  set ram [expr {[llength $cells] == 3}]
   set candidates [list [list clock_core 0]]
   if {[llength $avoid]} {
     foreach candidate [tree_taps] {
@@ -138,6 +183,17 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
       lappend candidates $candidate
     }
   }
+  set long $tap
+  if {$ram} {
+    set delay [lindex $cells 2]
+    set long $delay
+    set tap_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set delay_cells {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+    $delay swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+  } else {
+    set tap_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set delay_cells {{}}
+  }
   set ranked {}
   $tap swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -147,50 +203,68 @@ proc hang_branch {pin_name tap driver aim {avoid {}}} {
       $input disconnect
     }
     $input connect [$block findNet $net]
+    if {$ram} {
+      place_tap_at $tap [$block findNet $net] $target
+    }
     estimate_parasitics -placement
     lappend ranked [list $net [expr {abs([late_arrival [get_pins $pin_name]] - $aim)}]]
   }
   set ranked [lsort -real -index 1 $ranked]
 
-  # Keep the tap's own input sharp too, since a far tap can leave a slow edge on its long input wire. The
-  # routed edge there came out up to 25 ps slower than this estimate.
+  # Keep every input of the branch sharp too, since a long wire or a weak stage leaves a slow edge that
+  # the clock-slew limit reads.
   set chosen {}
   set fallback {}
   foreach candidate [lrange $ranked 0 1] {
     set net [lindex $candidate 0]
     $input disconnect
     $input connect [$block findNet $net]
-    foreach tap_cell {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    if {$ram} {
+      place_tap_at $tap [$block findNet $net] $target
+    }
+    foreach tap_cell $tap_cells {
       $tap swapMaster [[ord::get_db] findMaster $tap_cell]
-      foreach driver_cell {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
-        $driver swapMaster [[ord::get_db] findMaster $driver_cell]
-        estimate_parasitics -placement
-        set pin [get_pins $pin_name]
-        set arrival [late_arrival $pin]
-        if {[get_property $pin slew_max_rise] > 45.0} {
-          continue
+      foreach delay_cell $delay_cells {
+        if {$ram} {
+          $delay swapMaster [[ord::get_db] findMaster $delay_cell]
         }
-        if {![llength $fallback] || abs($arrival - $aim) < abs([lindex $fallback 3] - $aim)} {
-          set fallback [list $net $tap_cell $driver_cell $arrival]
-        }
-        if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 50.0} {
-          continue
-        }
-        if {![llength $chosen] || abs($arrival - $aim) < abs([lindex $chosen 3] - $aim)} {
-          set chosen [list $net $tap_cell $driver_cell $arrival]
+        foreach driver_cell {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+          $driver swapMaster [[ord::get_db] findMaster $driver_cell]
+          estimate_parasitics -placement
+          set pin [get_pins $pin_name]
+          set arrival [late_arrival $pin]
+          if {[get_property $pin slew_max_rise] > 45.0} {
+            continue
+          }
+          set choice [list $net $tap_cell $driver_cell $arrival $delay_cell]
+          if {![llength $fallback] || abs($arrival - $aim) < abs([lindex $fallback 3] - $aim)} {
+            set fallback $choice
+            set fallback_inputs [branch_input_list $cells]
+          }
+          if {![branch_inputs_sharp $cells $long]} {
+            continue
+          }
+          if {![llength $chosen] || abs($arrival - $aim) < abs([lindex $chosen 3] - $aim)} {
+            set chosen $choice
+          }
         }
       }
     }
   }
   if {![llength $chosen]} {
-    utl::warn FLW 964 "No tap of $pin_name keeps its input under 50 ps; taking the nearest aim"
+    utl::warn FLW 964 "No tap of $pin_name keeps its inputs sharp; taking the nearest aim, with $fallback_inputs"
     set chosen $fallback
   }
-  lassign $chosen net tap_cell driver_cell arrival
+  lassign $chosen net tap_cell driver_cell arrival delay_cell
   $input disconnect
   $input connect [$block findNet $net]
+  if {$ram} {
+    place_tap_at $tap [$block findNet $net] $target
+    $delay swapMaster [[ord::get_db] findMaster $delay_cell]
+  }
   $tap swapMaster [[ord::get_db] findMaster $tap_cell]
   $driver swapMaster [[ord::get_db] findMaster $driver_cell]
+  estimate_parasitics -placement
   return $chosen
 }
 
@@ -301,9 +375,9 @@ proc hang_round {round branches ram_drivers insertion} {
     } else {
       set aim [expr {$register_mean - $insertion}]
     }
-    lassign [hang_branch $name/clk $tap $driver $aim $avoid] net tap_cell driver_cell arrival
-    puts [format "Clock tap: round %d, %s on %s by %s and %s, pin at %.1f ps, aim %.1f ps" \
-      $round $name $net $tap_cell $driver_cell $arrival $aim]
+    lassign [hang_branch $name/clk $tap $driver $cells $aim $avoid] net tap_cell driver_cell arrival delay_cell
+    puts [format "Clock tap: round %d, %s on %s by %s %s and %s, pin at %.1f ps, aim %.1f ps, inputs %s" \
+      $round $name $net $tap_cell $delay_cell $driver_cell $arrival $aim [branch_input_list $cells]]
     set_dont_touch [lmap inst $cells { $inst getName }]
   }
   estimate_parasitics -placement

@@ -125,9 +125,22 @@ dict for {domain flops} $domains {
     }
 
     # Move scan_out off its tie cell and onto the last flop
+    # A last flop whose output also feeds logic drives the port through a buffer of its own, so no
+    # port meets logic directly.
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
       $scan_out disconnect
+    }
+    set logic_loads [llength [lmap term [$previous getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]]
+    if {$logic_loads > 0} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_out_$chain"]
+      [$buffer findITerm Y] connect $previous
+      lassign [[lindex $members end] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "Scan chain $chain: scan_out buffered, since its last flop also drives $logic_loads logic inputs"
     }
     $scan_out connect $previous
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
