@@ -79,10 +79,48 @@ proc place_in_channel {inst macro rows_below} {
     $inst setPlacementStatus LOCKED
 }
 
+# Place a tap beside the pin of its tree net nearest an array's clock pin
+# The tap then drives the long wire to the channel itself, so the tree net only gains a short stub and
+# keeps its edge. Detailed placement takes it to a free site nearby.
+proc place_at_net {inst net macro} {
+    set block [ord::get_db_block]
+    lassign [[$macro findITerm rclk] getAvgXY] found x y
+    set best ""
+    foreach term [$net getITerms] {
+        if {[$term getInst] eq $inst || [[[$term getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [$term getAvgXY] found term_x term_y
+        set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $term_x $term_y]
+        }
+    }
+    lassign $best distance x y
+    set nearest ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$x < [$row_box xMin] || $x > [$row_box xMax] - [[$inst getMaster] getWidth]} {
+            continue
+        }
+        set gap [expr {abs([$row_box yMin] - $y)}]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+            set nearest [list $gap $row]
+        }
+    }
+    set row [lindex $nearest 1]
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}] [$row_box yMin]
+}
+
 # Give each register array a clock branch of two buffers
 # The driver stands in the row of the clock pins and drives rclk and wclk, because 34 um of wire from
-# the channel's mouth gave the pins a slew of 150 ps at SS. The buffer in the row below it joins the
-# tree and sets the branch's delay, since the tree's levels lie about 25 ps apart.
+# the channel's mouth gave the pins a slew of 150 ps at SS. The tap joins the tree and sets the
+# branch's delay, since the tree's levels lie about 25 ps apart. It stands in the channel until its
+# tree net is chosen.
 set macros {}
 foreach macro [get_cells -filter "ref_name == fakeregfile_128x64" *] {
     set name [get_full_name $macro]
@@ -106,14 +144,12 @@ foreach macro [get_cells -filter "ref_name == fakeregfile_128x64" *] {
 }
 global_connect
 
-# Open the channel blockages for the branch cells
-# The rows of the branch cells are cut out of each channel's placement blockage, which else fails
-# the placement check, and the rest of the channel stays closed.
+# Open the channel blockages for the drivers
+# The drivers' row is cut out of each channel's placement blockage, which else fails the placement
+# check, and the rest of the channel stays closed. The taps leave the channel for their tree nets.
 set branch_boxes {}
 foreach item $macros {
-    foreach inst [lrange $item 2 3] {
-        lappend branch_boxes [$inst getBBox]
-    }
+    lappend branch_boxes [[lindex $item 2] getBBox]
 }
 foreach blockage [$block getBlockages] {
     if {[$blockage getInstance] ne "NULL" || [$blockage isSoft]} {
@@ -186,6 +222,7 @@ foreach round {first second third} {
                 $input disconnect
             }
             $input connect [$block findNet $tap_net]
+            place_at_net $tap [$block findNet $tap_net] $inst
             estimate_parasitics -placement
             set lead [expr {$earliest - [late_arrival $clock_pin]}]
             lappend ranked [list $tap_net [expr {abs($lead - $lead_aim)}]]
@@ -193,8 +230,9 @@ foreach round {first second third} {
         set ranked [lsort -real -index 1 $ranked]
 
         # Try the nearest taps with each pair of sizes
-        # The tap's own input must stay sharp too, since a far tap leaves a slow edge on its long input
-        # wire, and the routed edge there came out up to 20 ps slower than this estimate.
+        # The inputs of the branch must stay sharp too. The driver's input ends the long wire from the
+        # tap, and a long wire's routed edge came out up to 20 ps slower than this estimate, so it may
+        # have 50 ps. The tap's input is a short stub on its tree net and may have 60 ps.
         set best {}
         set fallback {}
         foreach candidate [lrange $ranked 0 2] {
@@ -202,9 +240,9 @@ foreach round {first second third} {
             set input [$tap findITerm A]
             $input disconnect
             $input connect [$block findNet $tap_net]
+            place_at_net $tap [$block findNet $tap_net] $inst
             foreach tap_cell $tap_cells {
                 $tap swapMaster [[ord::get_db] findMaster $tap_cell]
-                place_in_channel $tap $inst 1
                 foreach driver_cell $driver_cells {
                     $driver swapMaster [[ord::get_db] findMaster $driver_cell]
                     place_in_channel $driver $inst 0
@@ -216,7 +254,7 @@ foreach round {first second third} {
                     if {![llength $fallback] || abs($lead - $lead_aim) < abs([lindex $fallback 3] - $lead_aim)} {
                         set fallback [list $tap_net $tap_cell $driver_cell $lead]
                     }
-                    if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 62.0} {
+                    if {[get_property [get_pins [$tap getName]/A] slew_max_rise] > 60.0 || [get_property [get_pins [$driver getName]/A] slew_max_rise] > 50.0} {
                         continue
                     }
                     if {![llength $best] || abs($lead - $lead_aim) < abs([lindex $best 3] - $lead_aim)} {
@@ -228,7 +266,7 @@ foreach round {first second third} {
 
         # Keep the best
         if {![llength $best]} {
-            utl::warn FLW 952 "No tap of $name keeps its input under 62 ps; taking the nearest lead"
+            utl::warn FLW 952 "No tap of $name keeps its branch's inputs sharp; taking the nearest lead"
             set best $fallback
         }
         lassign $best tap_net tap_cell driver_cell lead
@@ -237,11 +275,12 @@ foreach round {first second third} {
         $input connect [$block findNet $tap_net]
         $tap swapMaster [[ord::get_db] findMaster $tap_cell]
         $driver swapMaster [[ord::get_db] findMaster $driver_cell]
-        place_in_channel $tap $inst 1
+        place_at_net $tap [$block findNet $tap_net] $inst
         place_in_channel $driver $inst 0
         estimate_parasitics -placement
-        puts [format "Register-array tap, %s round: %s on %s by %s and %s, %.1f ps ahead of its earliest driving register (%.1f ps), tap input %.1f ps" \
-            $round $name $tap_net $tap_cell $driver_cell $lead $earliest [get_property [get_pins [$tap getName]/A] slew_max_rise]]
+        puts [format "Register-array tap, %s round: %s on %s by %s and %s, %.1f ps ahead of its earliest driving register (%.1f ps), inputs %.1f and %.1f ps" \
+            $round $name $tap_net $tap_cell $driver_cell $lead $earliest [get_property [get_pins [$tap getName]/A] slew_max_rise] \
+            [get_property [get_pins [$driver getName]/A] slew_max_rise]]
         if {$round eq "third" && ($lead < $lead_min || $lead > $lead_max)} {
             utl::warn FLW 951 [format "No tap gives %s an estimated lead of %.0f to %.0f ps; best %.1f ps" $name $lead_min $lead_max $lead]
         }
