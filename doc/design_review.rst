@@ -292,7 +292,8 @@ covering run's outcome, or says that it has not been made yet.
        port path that stands more than 40 ps from the mean is listed as a
        register clocked apart, with its reason.
      - the partition's clocks check at 800 ps, SS and FF, in both modes
-     - passed (runs 035 to 037), with the four arrays listed as clocked apart
+     - passed (runs 035 to 039), with the four arrays listed as clocked apart;
+       in run 039 they lead their earliest driving flop by 30 to 39 ps at SS
    * - G2
      - Moving the 1.x line off the main branch leaves no rule in it that
        rebuilds release 1.2, and that commit can no longer pass a lock
@@ -312,7 +313,7 @@ covering run's outcome, or says that it has not been made yet.
      - The ceiling is 11,400, twice the corrected planned size. The top's
        stays 28,000.
      - the sign-off size check at every synthesis of the grade
-     - passed (runs 035 to 037): 6,095 logic cells
+     - passed (runs 035 to 039): 6,095 logic cells
    * - G4
      - The testbench moves an APB write's commit through a ``pclk`` cycle
        by 0 to 4 extra core cycles. At 0.8 ns that spans about 3.95 of the
@@ -323,4 +324,4 @@ covering run's outcome, or says that it has not been made yet.
        the project's own moves the commit through the rest of the cycle,
        with a core reset after it.
      - that directed test at 0.8 ns
-     - passed (runs 035 to 037): commits 0.10 to 4.95 ns after a ``pclk`` edge
+     - passed (runs 035 to 039): commits 0.10 to 4.95 ns after a ``pclk`` edge

@@ -617,25 +617,30 @@ The lead of the register arrays is set by hold. The arrays capture their
 read address and enables straight from the partition's ports, whose
 minimum delay is -50 ps, and at FF these inputs hold only with a lead of
 about 25 ps, which is 40 to 50 ps at SS. With a lead of 25 to 35 ps at SS
-they missed hold by up to 27 ps at 800 ps, and the repair could not pad
-them, because the same paths have no setup to spare. The arrays are port
-registers, which must stand within 5% of the period (40 ps) of the mean
-clock arrival at the port registers, and with this lead they stand about
-50 ps ahead of it. They are therefore listed in the sign-off configuration
-as registers clocked apart. The action RAMs are not on port paths, and
-their tap aims 45 ps ahead.
+and 350 ps of the input period outside, they missed hold by up to 27 ps at
+800 ps, and the repair could not pad them, because the same paths had no
+setup to spare (run 117). The tap therefore aims at 40 to 50 ps. The arrays
+are port registers, which must stand within 5% of the period (40 ps) of the
+mean clock arrival at the port registers, and at that lead they stand up to
+about 50 ps ahead of it. They are therefore listed in the sign-off
+configuration as registers clocked apart. The action RAMs are not on port
+paths, and their tap aims 45 ps ahead.
 
-Each tap buffer's own input must also meet the 80 ps clock-slew limit, and
-the taps that give the lead lie at the end of a long wire from the tree net
-that they hang on, where the routed edge came out up to 25 ps slower than
-the placement estimate (run 036). The tap search therefore keeps each tap's
-input under 62 ps in the partition and 50 ps at the top, at placement, and
-where no tap with the lead meets that, it takes a later net. In run 037 the
-partition's banks 0 and 1 are clocked 21 to 23 ps after their earliest
-driving flop at SS and banks 2 and 3 37 ps ahead, and the action RAMs are
-the latest clock pins of the top. Their inputs are padded for hold instead.
-This departs from the plan's lead, and the next closure step is a tap branch
-whose buffer stands near its tree net and drives the long wire itself.
+Each branch is a tap buffer beside the tree net that it hangs on, a wire
+that the tap drives to the memory, and a driver beside the clock pins (at
+the top also a middle stage, an HB cell or a buffer, that sets the delay).
+The tree net so gains only a short stub, and the long wire ends at the
+driver's input (the middle stage's at the top). Every input of a branch
+must meet the 80 ps clock-slew limit. A long wire's routed edge came out up
+to 25 ps slower than the placement estimate (run 036), and a short one as
+estimated (run 038), so the tap search holds the input at the end of the
+long wire to 50 ps and the others to 60 ps at placement. In run 039 every
+register array hangs on the first inner net of the partition's tree with
+the fastest pair of cells, which gives a routed lead of 30 to 39 ps (late
+against late) at SS, the most that this tree allows. The inputs that this
+leaves short of hold are padded by the repair (hold buffers 6.3% of the
+partition's cell area). The action RAMs come 45 ps ahead of their earliest
+driving register at placement.
 
 Clock tree synthesis estimates wires with M5 and M6 resistance. The trunk is
 routed with double width and spacing: at the top the net from the ``clk`` pin
@@ -1151,9 +1156,10 @@ where a mode times a path (see "Modes and scan"). Both modes hold the scan
 enable constant, so the flow's design-rule repair would pass its tree by,
 and the partition lifts the case analysis for that repair alone.
 
-The register arrays' taps keep their lead of 40 to 50 ps at SS, which hold
-sets, and the arrays are listed as registers clocked apart (see
-"Clocking"). Power and the grids are given under "Power".
+The register arrays' taps aim at a lead of 40 to 50 ps at SS, which hold
+sets, and the arrays are listed as registers clocked apart. Each tap stands
+beside its tree net and drives the long wire itself (see "Clocking").
+Power and the grids are given under "Power".
 
 Decisions
 =========

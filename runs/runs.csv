@@ -49,3 +49,6 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 035-first-pass-800ps,2026-12-25,signoff,0.049,0.000,0.011,,0,3722,21282
 036-second-pass-800ps,2026-12-25,signoff,0.052,0.000,0.009,,0,3752,21220
 037-third-pass-800ps,2026-12-25,signoff,0.052,0.000,0.009,,0,3734,21409
+038-top-taps-at-tree-net,2026-12-25,signoff,0.056,0.000,0.007,,0,3721,21207
+118-unit-taps-at-tree-net,2026-12-25,eco,0.032,0.000,0.010,,,1262,8680
+039-fourth-pass-800ps,2026-12-25,signoff,0.063,0.000,0.010,,0,3706,21025
