@@ -303,7 +303,8 @@ covering run's outcome, or says that it has not been made yet.
        and runs that commit's own ``make signoff`` there, against the
        limits that the commit holds. It is run once before release 2.0.
      - that target's run, recorded in ``runs/``
-     - not run yet
+     - passed (run 040): every step, SIGNOFF PASS on all four
+       configurations, with release 1.2's figures
    * - G3
      - The partition's cell ceiling was 42,000 (twice the first estimate),
        while the planned size was corrected to 5,692 synthesized cells at
