@@ -49,6 +49,19 @@ Flat timing of the assembled design passed at SS and FF in both modes (setup +31
 +34.1 ps in run 037, hold +10.3 ps against +9.4 ps). Scan chains are 770 and 769 flops in the
 partition and up to 784 at the top. The recorded figures of both levels were renewed from this run.
 
+Hand-off views
+--------------
+
+``make handoff handoff-compare`` then wrote the 23 views from this run's layouts in 65 s, on commit
+2ddb373 with a clean tree::
+
+    Hand-off: 23 views, listed in build/handoff/MANIFEST
+    Stage figures: flat slow res latest worst 518.9 ps, 136 of 136 ports on clk
+    Stage Liberty: 20 figures compared, 0 differ at a port by more than 5 ps
+
+The stage's Liberty agrees with flat timing within 0.6 ps at every port group at SS and FF. The
+views are not a release: the integration notes still describe release 1.2.
+
 Not run or not checked here: the sign-off drc drew its default windows only (36 of the partition's 48 and 58 of the top's 288),
 the release faults (``--release``) were not run, and the pin monitors' resets run stays a listed
 miss.
