@@ -20,7 +20,8 @@ given under "Power".
 
 These notes describe release 1.2 at 1,000 ps (commit c30aab3), the release
 that is signed off and handed off. The main branch now builds the 1.25 GHz
-grade, which is not yet signed off or handed off. Its port delays, partition
+grade, whose layouts give SIGNOFF PASS at both levels (run 039) but which is
+not yet released, so these notes do not give its figures. Its port delays, partition
 budgets, memory power and clock-slew limit are given in *Surat-SALU
 specification*, section "The 1.25 GHz grade", and its runs in ``runs/``. You
 get release 1.2's views from its own commit: ``make release-1.2`` checks it
