@@ -79,3 +79,7 @@ min = 4000
 figure = "bench_latency_cycles"
 max = 8
 
+# Outline frozen with the RTL of the 1.25 GHz grade, 238.68 x 119.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 28484.08

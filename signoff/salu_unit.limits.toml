@@ -28,3 +28,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
+# Outline frozen with the RTL of the 1.25 GHz grade, 76.734 x 53.73 um
+[[goal]]
+figure = "die_area_um2"
+max = 4122.92

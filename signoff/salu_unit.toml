@@ -91,12 +91,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Outline frozen with the RTL of the 1.25 GHz grade
-# The die is 76.734 x 53.73 um, as the specification's section "RTL freeze" declares.
-[[goal]]
-figure = "die_area_um2"
-max = 4122.92
-
 # Power of the sustained workload, which gives the activity of the register arrays too
 [power]
 workload = "test=workload"

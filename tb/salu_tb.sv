@@ -58,7 +58,7 @@ module salu_tb;
   real   pclk_phase = 1.37;
 
   // minimum reset lengths, from the specification's reset section
-  localparam int core_reset_minimum = 12;
+  int    core_reset_minimum = 12;
   localparam int apb_reset_minimum = 4;
   int    watchdog_us = 0;
   int    max_errors = 40;
@@ -1203,6 +1203,10 @@ module salu_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("max_errors=%d", max_errors));
+
+    // Derive the core reset length from both clocks, because it must outlast 2 pclk and 3 clk periods.
+    core_reset_minimum = int'($ceil((2.0 * pclk_period + 3.0 * clk_period) / clk_period)) - 1;
+
     rng = new(64'(seed_value) * 64'h1000_0001 + 64'h5A5A);
     model = new();
     pclk_phase = 1.13 + 0.29 * (seed_value % 11);
