@@ -619,12 +619,15 @@ minimum delay is -50 ps, and at FF these inputs hold only with a lead of
 about 25 ps, which is 40 to 50 ps at SS. With a lead of 25 to 35 ps at SS
 and 350 ps of the input period outside, they missed hold by up to 27 ps at
 800 ps, and the repair could not pad them, because the same paths had no
-setup to spare (run 117). The tap therefore aims at 40 to 50 ps. The arrays
-are port registers, which must stand within 5% of the period (40 ps) of the
-mean clock arrival at the port registers, and at that lead they stand up to
-about 50 ps ahead of it. They are therefore listed in the sign-off
-configuration as registers clocked apart. The action RAMs are not on port
-paths, and their tap aims 45 ps ahead.
+setup to spare (run 117). The tap therefore aims at 40 to 50 ps. The
+routed arrays of run 039 lead their earliest driving flop by 24.7 to 33.3 ps
+at SS (30.2 to 38.8 ps late against late) and by 7.4 to 13.1 ps at FF, and
+their remaining hold is padded. They stand 29.4 to 38.0 ps ahead of the
+sign-off's mean clock arrival at the port registers at SS (164.3 ps) and
+10.9 to 16.6 ps ahead at FF (94.4 ps), so within 5% of the period (40 ps)
+of it. The sign-off's clocks check passes with no register listed as
+clocked apart (run 042), and the configuration lists none. The action RAMs
+are not on port paths, and their tap aims 45 ps ahead.
 
 Each branch is a tap buffer beside the tree net that it hangs on, a wire
 that the tap drives to the memory, and a driver beside the clock pins (at
@@ -1157,7 +1160,7 @@ enable constant, so the flow's design-rule repair would pass its tree by,
 and the partition lifts the case analysis for that repair alone.
 
 The register arrays' taps aim at a lead of 40 to 50 ps at SS, which hold
-sets, and the arrays are listed as registers clocked apart. Each tap stands
+sets, and the routed lead is 30 to 39 ps late against late. Each tap stands
 beside its tree net and drives the long wire itself (see "Clocking").
 Power and the grids are given under "Power".
 

@@ -65,11 +65,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Register arrays clocked apart
-[[timing.offset]]
-name = ["u_array.g_bank*.u_regfile.u_macro"]
-reason = "the arrays capture their read address and enables straight from the ports, whose -50 ps minimum needs an early tap for hold at FF; the tap aims 40 to 50 ps ahead of the earliest driving flop at SS, which puts the array clock pins up to about 50 ps ahead of the mean arrival at the port registers, beyond the 40 ps window (specification, Clocking)"
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

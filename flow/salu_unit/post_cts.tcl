@@ -182,9 +182,7 @@ foreach blockage [$block getBlockages] {
 # earliest register that drives the array at SS, late against late. The read address and enables come
 # straight from the ports with their -50 ps minimum, and their hold at FF needs that lead: at 25 to 35
 # ps they missed hold by up to 27 ps, and the repair could not pad them, because the same paths have no
-# setup to spare at 800 ps. The pins then stand about 50 ps ahead of the mean arrival at the port
-# registers, more than the 40 ps of the period's 5%, so the sign-off configuration lists the arrays as
-# registers clocked apart. The three taps nearest the aim are tried with each pair of sizes, and the
+# setup to spare at 800 ps. The three taps nearest the aim are tried with each pair of sizes, and the
 # nearest to the aim whose edge at the pins is 50 ps or sharper at SS is kept. Each branch loads its
 # tap and delays the registers a little, so two more rounds choose again with every branch in place,
 # since three arrays can share one tap.
