@@ -29,6 +29,7 @@ help:
 	@echo "make release-1.2 release 1.2 rebuilt and signed off from its own commit in build/release-1.2 (outside CI)"
 	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
 	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
+	@echo "make footprint-1.2  the partition abstract and the stage's pins against release 1.2's (after release-1.2)"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -111,3 +112,16 @@ release-1.2:
 	cd $(RELEASE_1_2_TREE) && git log -1 --format='release 1.2: commit %h, %s'
 	$(MAKE) -C $(RELEASE_1_2_TREE) signoff > $(RELEASE_1_2_TREE).log 2>&1; status=$$?; \
 	  tail -5 $(RELEASE_1_2_TREE).log; exit $$status
+
+# Footprint against release 1.2
+# The partition's abstract and the stage's pins of the current build are compared with those of the
+# release 1.2 build that make release-1.2 leaves in its tree.
+FOOTPRINT_OUT ?= build/footprint
+
+.PHONY: footprint-1.2
+footprint-1.2:
+	mkdir -p $(FOOTPRINT_OUT)
+	python3 flow/handoff/compare_footprint.py $(RELEASE_1_2_TREE)/build/salu_unit_eco/views/salu_unit.lef \
+	  $(UNIT_LEF) --table $(FOOTPRINT_OUT)/salu_unit_lef.txt
+	python3 flow/handoff/compare_footprint.py $(RELEASE_1_2_TREE)/build/salu_eco/salu.def \
+	  build/salu/final/salu.def --table $(FOOTPRINT_OUT)/salu_pins.txt
