@@ -265,7 +265,8 @@ those of release 1.2), the loop's required arrival (about 907 ps, so about
 -74 ps), the IR scaling (0.91% to 1.14% in the partition, 1.69% to 2.11% at
 the top), the testbench's time-outs and reset lengths at 0.8 ns and the
 80 ps clock-slew limit. Those held. Rows G1 to G4 are the faults that the
-review showed, and the plan was fixed for each. The status column gives the
+review showed, and the plan was fixed for each. Row G5 was found after the
+review, by the grade's first full pass. The status column gives the
 covering run's outcome, or says that it has not been made yet.
 
 .. list-table::
@@ -292,8 +293,10 @@ covering run's outcome, or says that it has not been made yet.
        port path that stands more than 40 ps from the mean is listed as a
        register clocked apart, with its reason.
      - the partition's clocks check at 800 ps, SS and FF, in both modes
-     - passed (runs 035 to 039), with the four arrays listed as clocked apart;
-       in run 039 they lead their earliest driving flop by 30 to 39 ps at SS
+     - passed (runs 035 to 039). In run 039 the arrays lead their earliest
+       driving flop by 30 to 39 ps at SS and stand 29.4 to 38.0 ps ahead of
+       the mean, within the window, and the check passed with no register
+       listed as clocked apart (run 042)
    * - G2
      - Moving the 1.x line off the main branch leaves no rule in it that
        rebuilds release 1.2, and that commit can no longer pass a lock
@@ -326,3 +329,18 @@ covering run's outcome, or says that it has not been made yet.
        with a core reset after it.
      - that directed test at 0.8 ns
      - passed (runs 035 to 039): commits 0.10 to 4.95 ns after a ``pclk`` edge
+   * - G5
+     - The testbench held ``rst_n`` for a fixed 12 ``clk`` cycles, release
+       1.2's minimum. The reset edges must span 2 ``pclk`` and 3 ``clk``
+       periods, which is 15.5 periods at 800 ps, so the minimum there is
+       15 cycles. With 12, the four-state resets run of the pin monitors
+       left the core domain at 14.0 ns while the APB request was still
+       unknown, and 1,288 checks failed. The review had taken the bench's
+       reset lengths at 0.8 ns as holding.
+     - serious
+     - The testbench derives the core reset length from both clock
+       periods: 15 cycles at 800 ps and 12 at 1,000 ps.
+     - the pin monitors' resets run and the testbench's resets run at
+       800 ps
+     - passed (run 042): the monitors' five runs, the resets run included,
+       and the sign-off bench at both levels

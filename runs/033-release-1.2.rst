@@ -82,7 +82,7 @@ drc draws of the ECO layouts
 ----------------------------
 
 In the working build of run 032, the drc alone ran on the ECO layouts with other seeds, and every draw
-passed. ``flow/drc_windows.py`` counted the windows that the draws reached::
+passed. A project script, since removed, counted the windows that the draws reached::
 
     salu_unit_eco  draws: default and seeds 1 and 2    (36 of 48 windows each)
     Drawn: 45 of the die's 48 windows (8 x 6 of 9.592 x 8.955 um)
