@@ -1,5 +1,5 @@
 Core reset from both clocks, and the arrays' clock window
-========================================================
+=========================================================
 
 The testbench now derives the minimum length of ``rst_n`` from both clock periods, as the
 specification does ("Resets"), which gives 15 cycles at 800 ps in place of release 1.2's 12. The

@@ -55,3 +55,4 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 040-release-1.2-rebuilt,2026-12-25,signoff,0.126,0.000,0.011,0,0,3705,21951
 041-clean-build-and-release-runs,2026-12-25,signoff,0.063,0.000,0.010,,0,3706,21025
 042-reset-from-both-clocks,2026-12-25,function,,,,,,,
+043-release-2.0,2026-12-25,signoff,0.063,0.000,0.010,,0,3706,21025
