@@ -9,24 +9,137 @@ supply mesh on M8 and M9, two action RAMs and four copies of the hardened
 partition ``salu_unit``. What the stage does at its ports is given in
 *Surat-SALU interface*, and how it works in *Surat-SALU specification*.
 
-Each figure that depends on the layout names the run that produced it.
-These runs are the signed-off layouts with ``SLOT_COUNT`` = 12: run 115 for
-the partition, run 024 for the top's layout with its flat timing and clock
-report, and run 025 for the top's sign-off on that layout, all of release
-1.1. Run 032 is ECO 1, which gives release 1.2 its partition, and release
-1.2 keeps the top's layout of release 1.1. Figures that ECO 1 changed are
-given under "Release 1.2". Power and IR drop are estimates, for the reasons
-given under "Power".
+These notes describe release 2.0, the 1.25 GHz grade, with the core clock at
+800 ps. Its function, ports, registers, address map, latency and throughput
+are those of release 1.2. Release 2.0 is the commit and build that the
+README names. Every figure that depends on the layout comes from that build,
+run 043, unless it names another run. Power and IR drop are estimates, for
+the reasons given under "Power".
 
-These notes describe release 1.2 at 1,000 ps (commit c30aab3), the release
-that is signed off and handed off. The main branch now builds the 1.25 GHz
-grade, whose layouts give SIGNOFF PASS at both levels (run 039) but which is
-not yet released, so these notes do not give its figures. Its port delays, partition
-budgets, memory power and clock-slew limit are given in *Surat-SALU
-specification*, section "The 1.25 GHz grade", and its runs in ``runs/``. You
-get release 1.2's views from its own commit: ``make release-1.2`` checks it
-out into ``build/release-1.2`` and runs its ``make signoff``, after which its
-``make eco-handoff`` writes them there.
+Release 1.2, at 1,000 ps (commit c30aab3), stays available. ``make
+release-1.2`` checks its commit out into ``build/release-1.2`` and runs its
+own ``make signoff`` there (about an hour and a half). Its ``make
+eco-handoff`` then writes its views in that tree.
+
+
+Changes against release 1.2
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 800 ps
+   * - ``hdr_*`` input budget outside the stage
+     - 355 ps
+     - 284 ps
+   * - ``match_*`` input budget
+     - 445 ps
+     - 356 ps
+   * - ``res_*`` output budget
+     - 400 ps
+     - 320 ps
+   * - minimum length of ``rst_n``
+     - 12 ``clk`` cycles
+     - 15 ``clk`` cycles
+   * - slew at the clock pins of the stage's trees
+     - not limited
+     - at most 80 ps at SS and FF, in both modes
+   * - function
+     - update codes 10 and 11 saturate (ECO 1)
+     - the same, now in the sources
+   * - outline, pin names, pin layers and pin edges
+     - 238.68 x 119.34 um
+     - the same (see "Outline and pins")
+   * - pin positions
+     -
+     - 778 of the 801 signal pins moved within their edge
+   * - supply straps on M9 and the bump array
+     -
+     - the same
+   * - stage power at the workload (estimate)
+     - 137.4 mW
+     - 170.9 mW
+   * - worst static IR drop, partition and top (estimate)
+     - 0.91% and 1.69%
+     - 0.52% and 1.50%
+   * - timing views
+     - 1,000 ps
+     - new views at 800 ps, to be used for every timing of this grade
+
+``pclk`` (5,000 ps), the scan shift clock (10,000 ps), the APB budgets
+(2.5 ns), the uncertainties (27 ps setup, 8 ps hold) and the drive and load
+assumptions are unchanged.
+
+Is it a drop-in replacement?
+----------------------------
+
+Not pin for pin. The stage keeps release 1.2's outline, its 803 pins with
+the same names, directions, layers and edges, its ``clk`` pin position and
+its M9 supply straps, so it takes the same place in the chip floorplan and
+the same bumps. But the pin placer put 778 signal pins elsewhere along their
+edges, so the routes to the neighbours must be redone from release 2.0's LEF
+abstract. The largest moves are these (``make footprint-1.2``, run 043
+against run 040):
+
+.. list-table:: Stage pins moved against release 1.2
+   :header-rows: 1
+   :widths: 22 8 10 30 30
+
+   * - Group
+     - Pins
+     - Moved
+     - Release 1.2 span (um)
+     - Release 2.0 span (um)
+   * - ``hdr_data``
+     - 512
+     - 511
+     - y = 24.864 to 73.944
+     - y = 2.016 to 51.096
+   * - ``hdr_valid``
+     - 1
+     - 1
+     - y = 24.768
+     - y = 52.608
+   * - ``match_*``
+     - 29
+     - 28
+     - x = 18.048 to 27.960
+     - x = 18.048 to 27.960
+   * - ``res_*``
+     - 136
+     - 136
+     - y = 1.824 to 114.936
+     - y = 3.456 to 118.200
+   * - ``apb_*``
+     - 85
+     - 81
+     - x = 2.016 to 59.928
+     - x = 2.016 to 55.416
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - 16
+     - x = 62.016 to 138.936
+     - x = 62.016 to 138.936
+   * - ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``
+     - 5
+     - 5
+     - moved by 1.2 to 11.7 um
+     -
+
+The header band moved 22.8 um south. The abutting crossbar must land its 513
+outputs on the new positions.
+
+The partition is internal to the stage and you never place it yourself, but
+its abstract is handed off too. It keeps its outline (76.734 x 53.73 um),
+its 328 pin names, layers and edges, and its ``clk`` pin. Its other pins
+moved by up to 25.6 um along their edges, and its M5 supply straps now stand
+at a 2.7 um pitch.
 
 
 Hand-off views
@@ -36,6 +149,7 @@ You build the views in two steps from a clean checkout. ``make signoff``
 takes both levels from the RTL to GDS and runs the sign-off command and the
 project's own checks on them. ``make handoff`` then writes the views from the
 final databases into ``build/handoff/`` and runs no layout step again.
+``make handoff-compare`` compares the stage's Liberty with flat timing.
 
 .. list-table:: Views in ``build/handoff/``
    :header-rows: 1
@@ -51,144 +165,117 @@ final databases into ``build/handoff/`` and runs no layout step again.
      - the partition
      - the whole stage
    * - Liberty
-     - SS, TT and FF
-     - the whole stage at SS, TT and FF
+     - SS, TT and FF, each written with one corner loaded
+     - the whole stage at SS, TT and FF, each with one corner loaded
    * - Verilog netlist
      - the partition
      - hierarchical, the top with the partition module
    * - SPEF
-     - each extraction corner
-     - the top at each extraction corner, beside the partition's
+     - one file, valid at every corner (see below)
+     - the top, one file valid at every corner, beside the partition's
    * - SDC
      - ``func`` and ``shift``, with the partition budgets
      - ``func`` and ``shift``
+   * - clock report
+     - SS and FF
+     - SS and FF, with each partition and each memory clock pin
 
-A clock report of both levels at SS and FF in ``func`` comes with them. It
-gives the insertion delay from the stage's ``clk`` port to each partition's
-registers and to the clock pins of each of the 18 memories, and the skew
-across the hierarchy.
+The kit has one set of RC rules for all corners, so the slow, typical and
+fast SPEF would be the same file. Each level therefore has one SPEF, and the
+manifest names it for SS, TT and FF. The timing views are written from SDCs
+without the port driving cells, because the model would otherwise count the
+driver into every arc.
 
 The manifest ``build/handoff/MANIFEST`` lists each view with its corner or
 mode, the run and the commit it comes from, and whether the working tree had
-changes. Take views only from a manifest that names a clean commit.
+changes. Take views only from a manifest that names a clean commit. The
+release 2.0 views of run 043 name the release commit as clean.
 
-Release 1.1 is commit 0599bf8 (run 029). ``make signoff`` from a clean
-checkout of it passed every step, ``signoff run --release`` gave SIGNOFF PASS
-at both levels with every release fault caught, and ``make handoff`` wrote
-the 23 views with a manifest that names that commit as clean. Release 1.0 (commit 6f4540c, run 027) has the same timing
-views, but its partition GDS, and so its assembled GDS, holds 44 supply vias
-whose M4 pads break M4.W.3 (run 028).
-
-Release 1.2
------------
-
-Release 1.2 is release 1.1 with ECO 1, which makes update codes 10 and 11
-the unsigned saturating add and subtract (*Surat-SALU interface*, update
-operations). The change is an ECO on release 1.1's routed partition
-(*Surat-SALU specification*, "ECO 1: saturating updates"), and ``make
-eco-handoff`` writes its views into ``build/handoff_eco/`` as ``make handoff``
-does for release 1.1. Release 1.2 is commit c30aab3 (run 033): ``make
-signoff`` from a clean checkout passed every step, ``signoff run --release``
-gave SIGNOFF PASS on both ECO configurations with every release fault
-caught, and ``make eco-handoff`` wrote the 23 views with a manifest that
-names that commit as clean. The stage's Liberty agrees with flat timing
-within 0.6 ps at every port group at SS and FF. Take the views of release
-1.2.
-
-.. list-table:: Views of release 1.2 against release 1.1
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Change
-   * - Partition GDS, netlist, SPEF
-     - New: 197 cells added (180 of the ECO, 17 hold buffers of its repair)
-       and 11 resized. No cell of release 1.1 moved or was removed.
-   * - Partition LEF abstract
-     - None: the file is the same, byte for byte, so the outline, the pins
-       and the blockages are those of release 1.1.
-   * - Partition Liberty
-     - New. The port timing changed as the table below gives.
-   * - Partition SDC
-     - None.
-   * - Top GDS alone, top netlist and SPEF
-     - None: the top's layout is release 1.1's.
-   * - Assembled stage GDS
-     - New: the top's stream with the ECO partition in its four copies.
-   * - Stage LEF abstract, stage SDC
-     - None.
-   * - Stage Liberty, clock reports
-     - New, written from the ECO partition's views and layout.
-
-.. list-table:: Largest change of any value in the partition's Liberty tables, release 1.1 to 1.2 (run 032)
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Ports
-     - SS
-     - FF
-     - Where
-   * - ``pkt_*``
-     - 36.8 ps
-     - 17.2 ps
-     - setup of ``pkt_index[1]``
-   * - ``cp_*``
-     - 36.2 ps
-     - 16.9 ps
-     - setup of ``cp_addr[1]``
-   * - ``res_*``
-     - 5.4 ps
-     - 1.9 ps
-     - clock to ``res_data[3]``
-   * - ``scan_*``, ``rst_n``
-     - 3.8 ps
-     - 1.7 ps
-     - setup of ``scan_en``
-   * - ``clk``
-     - 51.4 ps
-     - 1.9 ps
-     - minimum period, from the same-index loop
-
-Of the partition's 326 pins, 18 changed by more than 5 ps somewhere in their
-tables at SS and 13 at FF. At FF all 13 are inputs, and at SS the same 13
-with ``clk``, ``res_data[3]`` and three ``cp_rdata`` bits. The inputs' setup
-rose by about the same amount across each table, as a hold buffer or a
-resized cell on the way to the first register gives. The
-ECO's repair round, which is release 1.1's own, added 17 hold buffers where
-hold was met narrowly and resized 11 cells. The ``clk`` row is the partition's
-own worst path, the same-index loop, and does not reach a port. The
-partition's port budgets and flat timing of both levels pass on the ECO
-layouts (run 032).
-
-The kit has one set of RC rules for all corners, so the SPEF files carry the
-same wires at SS and FF (46.05 pF of wire capacitance at both, run 025). The
-kit's memories have no layout, so the assembled GDS holds the two
+The kit's memories have no layout, so the assembled GDS holds the two
 ``fakeram_256x64`` and sixteen ``fakeregfile_128x64`` instances as empty
-cells (run 024). The chip's stream must fill them with the layouts of the
-memories that the chip uses.
+cells. The chip's stream must fill them with the layouts of the memories
+that the chip uses.
 
 For chip timing you can use the stage's Liberty, or time the hierarchical
 netlist flat with the SPEF of both levels (the partition's read under each
 of ``u_unit0`` to ``u_unit3``). The project's flat timing takes the second
-way, and in run 024 it met setup at SS with +57.3 ps and hold at FF with
-+11.2 ps, in both modes. The stage's Liberty agrees with that flat timing
-within 0.6 ps at SS and FF at every header, match, APB and result port (run
-026).
+way. In run 043 it met setup at SS with +31.7 ps and hold at FF with
++10.3 ps, in both modes. The stage's Liberty agrees with that flat timing
+within 0.6 ps at SS and FF at every header, match, APB and result port.
+
+.. list-table:: Port timing of the stage's Liberty, worst port of each group, in ps from the ``clk`` or ``pclk`` pin
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - 1.2 at SS
+     - 2.0 at SS
+     - 1.2 at FF
+     - 2.0 at FF
+   * - ``hdr_*`` setup
+     - -1.2
+     - -22.1
+     - -36.9
+     - -43.5
+   * - ``hdr_*`` hold
+     - 161.9
+     - 173.1
+     - 118.0
+     - 123.0
+   * - ``match_*`` setup
+     - -14.5
+     - -22.5
+     - -42.9
+     - -48.1
+   * - ``match_*`` hold
+     - 164.0
+     - 177.9
+     - 112.3
+     - 121.4
+   * - ``res_*`` clock to output, late
+     - 519.2
+     - 518.9
+     - 273.3
+     - 275.5
+   * - ``res_*`` clock to output, early
+     - 398.7
+     - 387.4
+     - 221.5
+     - 217.7
+   * - ``apb_*`` setup
+     - 431.2
+     - 529.4
+     - 200.0
+     - 248.9
+   * - ``apb_*`` hold
+     - -3.1
+     - 9.7
+     - 5.7
+     - 15.7
+   * - ``apb_*`` clock to output, late
+     - 302.8
+     - 425.4
+     - 143.3
+     - 200.9
+
+A negative setup means the input may arrive after the clock edge at the pin,
+because the stage's tree delays its registers' clock. Release 1.2's figures
+come from run 026, on the top layout that release 1.2 kept.
 
 
 Outline and pins
 ================
 
 The stage is 238.68 x 119.34 um (28,484.07 um2), with its core 1.08 um inside
-each edge (run 024). Each partition is 76.734 x 53.73 um (run 115). The
-partitions form a 2 x 2 grid between a west band of 61.56 um and an east band
-of 13.46 um, with a column channel of 8.03 um and a row channel of 9.67 um
-(run 024). The stage places 53,135 cells, 21,951 at the top and 7,796 in each
-partition (runs 025 and 115). The west band holds the header registers,
-the crossbars and hashes, the action RAMs at its north end and the APB slave
-at its south end. The east band holds the output registers.
+each edge. Each partition is 76.734 x 53.73 um. The partitions form a 2 x 2
+grid between a west band of 61.56 um and an east band of 13.46 um, with a
+column channel of 8.03 um and a row channel of 9.67 um. The stage places
+55,745 cells, 21,025 at the top and 8,680 in each partition (run 043). The
+west band holds the header registers, the crossbars and hashes, the action
+RAMs at its north end and the APB slave at its south end. The east band
+holds the output registers.
 
-.. list-table:: Macros of the stage (run 024)
+.. list-table:: Macros of the stage (run 043)
    :header-rows: 1
    :widths: 36 22 24 18
 
@@ -226,9 +313,9 @@ its supply mesh, so no layer over the stage is free for the chip's signals.
 Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
 0.024 x 0.084 um on M5 on the north and south edges. The stage has 801
 signal pins, 513 on the west edge, 29 on the north, 136 on the east and 123 on
-the south (run 024).
+the south.
 
-.. list-table:: Pins of ``salu`` by group (run 024)
+.. list-table:: Pins of ``salu`` by group (run 043)
    :header-rows: 1
    :widths: 30 8 9 8 45
 
@@ -241,47 +328,47 @@ the south (run 024).
      - 513
      - west
      - M4
-     - y = 24.780 to 73.932, at a pitch of 0.096
+     - y = 2.016 to 52.632
    * - ``match_addr``, ``match_enable``, ``match_slot``
      - 29
      - north
      - M5
-     - x = 18.060 to 27.948, over the channel between the action RAMs
+     - x = 18.048 to 27.960, over the channel between the action RAMs
    * - ``res_valid``, ``res_data``, ``res_pred``
      - 136
      - east
      - M4
-     - y = 1.836 to 114.924
+     - y = 3.456 to 118.200
    * - ``apb_*``
      - 85
      - south
      - M5
-     - x = 2.028 to 59.916
+     - x = 2.016 to 55.416
    * - ``pclk``
      - 1
      - south
      - M5
-     - x = 33.612
+     - x = 45.312
    * - ``presetn``, ``rst_n``
      - 2
      - south
      - M5
-     - x = 53.484 and 56.940
+     - x = 49.632 and 55.776
    * - ``test_mode``, ``scan_en``
      - 2
      - south
      - M5
-     - x = 33.996 and 45.804
+     - x = 27.936 and 49.248
    * - ``scan_in``, ``scan_out``
      - 32
      - south
      - M5
-     - x = 62.028 to 138.924
+     - x = 62.016 to 138.936
    * - ``clk``
      - 1
      - south
      - M5
-     - x = 143.388, under the column channel
+     - x = 143.376, under the column channel
    * - ``VSS``
      - 40
      - whole die
@@ -297,8 +384,9 @@ the south (run 024).
 
 Only ``clk`` is fixed. The pin placer puts the other pins anywhere within
 their group's region, so the order along an edge is not bit order, and a
-new layout can move any of them. Take the positions from the LEF abstract of
-the run that you integrate, and give the abutting neighbour the same.
+new layout can move any of them, as release 2.0 did. Take the positions from
+the LEF abstract of the release that you integrate, and give the abutting
+neighbour the same.
 
 Inside, each partition has its packet and control-plane ports on M4 along its
 west edge, its results on M4 along its east edge, and ``clk``, ``rst_n``,
@@ -316,7 +404,7 @@ minimum delay of each budgeted port is 0 ps. The stage was timed with each
 input driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 5 fF, so
 a weaker driver or a heavier load needs the stage timed again.
 
-.. list-table:: What each edge expects
+.. list-table:: What each edge expects at 800 ps
    :header-rows: 1
    :widths: 10 24 30 18 18
 
@@ -328,17 +416,17 @@ a weaker driver or a heavier load needs the stage timed again.
    * - west
      - crossbar, abutting
      - ``hdr_valid``, ``hdr_data``
-     - 355 ps before the pin
+     - 284 ps before the pin
      - ``clk``, edge 1
    * - north
      - match tables
      - ``match_addr``, ``match_enable``, ``match_slot``
-     - 445 ps before the pin
+     - 356 ps before the pin
      - ``clk``, edge 1
    * - east
      - result consumer
      - ``res_valid``, ``res_data``, ``res_pred``
-     - 400 ps after the pin
+     - 320 ps after the pin
      - ``clk``, edge 8
    * - south
      - APB master
@@ -352,18 +440,20 @@ a weaker driver or a heavier load needs the stage timed again.
      - see "Clocks", "Resets" and "Test"
      -
 
-The crossbar neighbour abuts the west edge, and its 513 outputs must land on
-the header pins. The stage registers the header at edge 1 along its west edge,
-so its share of the period is 645 ps less the setup uncertainty. The match
-tables sit farther away to the north and bring 29 signals to a narrow group
-between the action RAMs. The results leave directly from registers in the east
-band. There is no back-pressure in either direction.
+The budgets keep release 1.2's share of the period, because the neighbouring
+stages are budgeted again with this one. The crossbar neighbour abuts the
+west edge, and its 513 outputs must land on the header pins. The stage
+registers the header at edge 1 along its west edge, so its share of the
+period is 516 ps less the setup uncertainty. The match tables sit farther
+away to the north and bring 29 signals to a narrow group between the action
+RAMs. The results leave directly from registers in the east band. There is
+no back-pressure in either direction.
 
 
 Clocks
 ======
 
-The stage takes ``clk`` at 1,000 ps and ``pclk`` at 5,000 ps (200 MHz),
+The stage takes ``clk`` at 800 ps and ``pclk`` at 5,000 ps (200 MHz),
 asynchronous to each other. In scan shift both run at 10,000 ps (100 MHz).
 
 What the chip's tree must deliver at ``clk``
@@ -371,14 +461,14 @@ What the chip's tree must deliver at ``clk``
 
 The stage was closed with its clock defined at the ``clk`` pin with no
 source latency, driven through a ``BUFx4_ASAP7_75t_L``, and with 27 ps of
-setup and 8 ps of hold uncertainty.
-Jitter at the pin must fit within those figures, and the chip's last buffer
-before the pin must be at least as strong as that cell.
+setup and 8 ps of hold uncertainty. Jitter at the pin must fit within those
+figures, and the chip's last buffer before the pin must be at least as
+strong as that cell.
 
 The stage's tree starts at the pin, so the chip's tree must treat the pin as
 a sink with the stage's insertion delay. The port budgets count from the
-mean clock arrival at the stage's port registers. That arrival is 295.8 ps
-after the pin at SS, 215.5 ps at TT and 170.4 ps at FF (run 025). Your tree
+mean clock arrival at the stage's port registers. That arrival is 293.7 ps
+after the pin at SS, 215.8 ps at TT and 171.9 ps at FF (run 043). Your tree
 must therefore reach the ``clk`` pin earlier than the neighbours' registers
 by that much. Any arrival difference that remains between a neighbour's
 registers and the stage's port registers comes out of that port's budget
@@ -387,45 +477,49 @@ registers and the stage's port registers comes out of that port's budget
 Insertion delay and skew
 ------------------------
 
-.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 024)
+.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 043)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Sinks
      - SS, earliest to latest
      - FF, earliest to latest
-   * - top registers (5,311)
-     - 303.4 to 329.1 ps
-     - 173.0 to 191.3 ps
-   * - action RAMs (2)
-     - 263.9 to 264.4 ps
-     - 154.3 to 154.5 ps
-   * - partition registers, each copy (1,535)
-     - 311.6 to 336.6 ps
-     - 172.9 to 196.3 ps
-   * - register arrays (16)
-     - 264.3 to 274.1 ps
-     - 160.8 to 165.3 ps
-   * - all 11,469 clock sinks
-     - 263.9 to 336.6 ps
-     - 154.3 to 196.3 ps
+   * - top registers (5,491)
+     - 297.2 to 331.9 ps
+     - 172.3 to 193.0 ps
+   * - partition registers, each copy (1,539)
+     - 316.5 to 335.4 ps
+     - 175.9 to 195.0 ps
+   * - action RAM clock pins (2)
+     - 264.5 to 265.7 ps
+     - 153.0 to 154.0 ps
+   * - register-array clock pins (32 of 16 arrays)
+     - 280.2 to 291.3 ps
+     - 166.8 to 173.4 ps
+   * - partition ``clk`` pins (4)
+     - 158.2 to 160.7 ps
+     - 88.7 to 89.6 ps
 
-The limits are 600 ps of insertion delay and 100 ps of skew across the
-hierarchy. Run 024 measured a skew of 72.7 ps at SS and 42.1 ps at FF. The
-registers of both levels alone span 33.2 ps at SS and 23.4 ps at FF. The rest
-is deliberate, because each memory clock pin hangs on an early tap that runs
-ahead of the registers that drive it, to cover the memories' hold. The
-hand-off clock report lists each partition and each memory pin.
+Registers are given by their late arrival, and memory and partition clock
+pins by their late arrival too (the hand-off clock report also gives the
+early one). The limits are 600 ps of insertion delay and 100 ps of skew
+across the hierarchy. Run 043 measured an insertion of 264.5 to 335.4 ps and
+a skew of 70.9 ps at SS, and 153.0 to 195.0 ps and 42.0 ps at FF. The
+registers of both levels alone span 38.2 ps at SS. The rest is deliberate,
+because each memory clock pin hangs on an early tap that runs ahead of the
+registers that drive it, to cover the memories' hold.
 
-In the sign-off run 025 every ``clk`` port register lies within 10.6 ps of
-the mean arrival at SS (limit 50 ps), and the largest slew at a clock pin is
-30.2 ps at TT (limit 60 ps).
+In the sign-off of run 043 every ``clk`` port register of the stage lies
+within 9.2 ps of the mean arrival at SS (limit 40 ps, 5% of the period). The
+largest slew at any pin of either tree is 64.4 ps in the partition and
+64.2 ps at the top, at SS (limit 80 ps), and the largest slew at a register
+clock pin is 29.0 ps at TT (limit 60 ps).
 
 APB and scan clocks
 -------------------
 
 ``pclk`` has a small tree in the south of the west band, with a mean arrival
-of 57.1 ps at SS and 34.0 ps at FF at its port registers (run 025). It needs
+of 73.2 ps at SS and 43.1 ps at FF at its port registers (run 043). It needs
 no phase relation to ``clk`` and no balancing against it. The two domains meet
 only in the APB bridge, through two-flop synchronizers.
 
@@ -454,7 +548,7 @@ during either reset.
      - ``clk``, at both levels
      - ``pclk``, the APB side
    * - Minimum length
-     - 12 ``clk`` cycles
+     - 15 ``clk`` cycles (12 in release 1.2)
      - 4 ``pclk`` cycles
    * - First reset edge
      - third ``clk`` edge after the fall (fourth if the pin changes in a
@@ -478,11 +572,16 @@ during either reset.
        ``apb_pslverr``
      - ``apb_pready`` is 0. A transfer cut by the reset is never answered
 
-The APB side sees a core reset through a synchronizer, from at most 20 ns
-after ``rst_n`` falls until at most 20 ns after it rises. What happens to an
-access in each phase of the handshake is given in *Surat-SALU interface*,
-section "Resets at the ports", and the derivation of the minimum lengths in
-*Surat-SALU specification*, section "Resets".
+The core reset's minimum follows from both clocks, because its edges must
+span 2 ``pclk`` and 3 ``clk`` periods. At 800 ps that is 15 cycles. A reset
+controller built for release 1.2's 12 cycles is too short for this grade:
+with 12, an access in flight can leave the core domain with an unknown
+request in simulation. The APB side sees a core reset through a
+synchronizer, from at most 20 ns after ``rst_n`` falls until at most 20 ns
+after it rises. What happens to an access in each phase of the handshake is
+given in *Surat-SALU interface*, section "Resets at the ports", and the
+derivation of the minimum lengths in *Surat-SALU specification*, section
+"Resets".
 
 Order of release
 ----------------
@@ -507,22 +606,24 @@ Power
 =====
 
 The stage has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
-its M9 straps. M8 carries horizontal and M9 vertical straps, each 2 um wide
-at a 6 um pitch with 1 um spacing, so each layer is two thirds covered. Via
-stacks join them to the partitions' M5 straps and to the grid of the bands.
-M6 and M7 carry no straps, because they are the top's signal layers over the
-partitions.
+its M9 straps, unchanged from release 1.2. M8 carries horizontal and M9
+vertical straps, each 2 um wide at a 6 um pitch with 1 um spacing, so each
+layer is two thirds covered. Via stacks join them to the partitions' M5
+straps and to the grid of the bands. M6 and M7 carry no straps, because they
+are the top's signal layers over the partitions. Inside each partition the
+M5 straps now stand every 2.7 um for each rail, against 5.4 um in release
+1.2.
 
 Feed points
 -----------
 
-The stage expects the chip's bumps at fixed places over it. Each rail has a
-bump every 50 um in x and y, with ``VSS`` half a pitch from ``VDD`` in both,
-so the two rails form a checkerboard centred on the die. Each bump lands on a
-12 um pad that joins the M9 straps of its rail under it. The sign-off feeds
-each rail at these pads and nowhere else.
+The stage expects the chip's bumps at fixed places over it, as in release
+1.2. Each rail has a bump every 50 um in x and y, with ``VSS`` half a pitch
+from ``VDD`` in both, so the two rails form a checkerboard centred on the
+die. Each bump lands on a 12 um pad that joins the M9 straps of its rail
+under it. The sign-off feeds each rail at these pads and nowhere else.
 
-.. list-table:: Bump centres over the stage (run 025)
+.. list-table:: Bump centres over the stage
    :header-rows: 1
    :widths: 12 44 26 18
 
@@ -554,7 +655,7 @@ top 2%, because the drops of the two levels add. Both analyses take the
 supplies as ideal at their feeds, so the package and the bumps are outside
 these figures.
 
-.. list-table:: Static IR drop at the workload (estimates)
+.. list-table:: Static IR drop at the workload, 800 ps (estimates, run 043)
    :header-rows: 1
    :widths: 24 16 20 20 20
 
@@ -562,52 +663,52 @@ these figures.
      - Share
      - ``VDD``
      - ``VSS``
-     - Run
+     - Release 1.2, worse rail
    * - partition
      - 1%
-     - 0.65%
+     - 0.31%
+     - 0.52%
      - 0.91%
-     - 115
    * - top
      - 2%
-     - 1.43%
+     - 1.23%
+     - 1.50%
      - 1.69%
-     - 025
    * - both
      - 3%
-     - 2.08%
+     - 1.54%
+     - 2.02%
      - 2.60%
-     - 
 
-The top's worst drops lie inside partitions, at ``u_unit0`` for ``VDD`` and
-at ``u_unit3`` for ``VSS`` (run 025). The partition's own worst drop is on
-``VSS`` under its macro row (run 115). The sign-off draws each partition's
-current at the middle of each of its M5 supply pins. The project's grid
-estimate spreads it over all of them, and reads 1.60% on the worse rail
-(``VDD``, at the first action RAM, run 027).
+The top's worst drops lie at the western action RAM, on both rails. The
+partition's own worst drop is at the register arrays' clock drivers in its
+north row. The sign-off draws each partition's current at the middle of
+each of its M5 supply pins. The project's grid estimate spreads it over all
+of them, and reads 1.97% on ``VDD`` at the same RAM, against the top's 2%
+share.
 
 Power at the workload
 ---------------------
 
-.. list-table:: Power of the sustained workload at TT (estimates)
+.. list-table:: Power of the sustained workload at TT, 800 ps (estimates, run 043)
    :header-rows: 1
    :widths: 40 40 20
 
    * - Level
      - Power
-     - Run
+     - Release 1.2
    * - each partition
-     - 30.14 mW, of which 26.85 mW in its four register arrays
-     - 115
+     - 37.6 mW, of which 33.4 mW in its four register arrays
+     - 30.1 mW
    * - stage
-     - 137.4 mW, about 4.8 W/mm2
-     - 025
+     - 170.9 mW, about 6.0 W/mm2
+     - 137.4 mW
 
 The memories have typical-only views, and each 128x64 register array counts
-1.2 mW and each 256x64 action RAM 1.8 mW on top of its view's power, as the
-specification assumes. Activity comes from a zero-delay simulation, so
-glitch power is left out. The 48 stages of the chip draw about 6.6 W at this
-workload.
+1.5 mW and each 256x64 action RAM 2.25 mW on top of its view's power, as the
+specification assumes at 800 ps (1.2 and 1.8 mW at 1,000 ps). Activity comes
+from a zero-delay simulation, so glitch power is left out. The 48 stages of
+the chip draw about 8.2 W at this workload.
 
 
 Test
@@ -634,80 +735,81 @@ pins select the mode.
      - The scan flops take their scan inputs, the clock gates are forced on,
        and the reset pins bypass their synchronizers.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (run 043)
    :header-rows: 1
-   :widths: 24 36 14 12 14
+   :widths: 30 40 14 16
 
    * - Ports
      - Chain
      - Clock
      - Flops
-     - Run
    * - ``scan_in[2u+c]``, ``scan_out[2u+c]``, u = 0 to 3, c = 0 and 1
      - chain c of partition ``u_unit<u>``
      - ``clk``
-     - 768 (c = 0), 767 (c = 1)
-     - 115
+     - 770 (c = 0), 769 (c = 1)
    * - ``scan_in[8]`` to ``scan_in[13]`` and the same ``scan_out`` bits
      - top chains 8 to 13
      - ``clk``
-     - 759 each
-     - 024
+     - 784 each
    * - ``scan_in[14]``, ``scan_out[14]``
      - top chain 14
      - ``clk``
-     - 753
-     - 024
+     - 783
    * - ``scan_in[15]``, ``scan_out[15]``
      - top chain 15
      - ``pclk``
      - 85
-     - 024
 
-No chain holds more than 800 flops. Run 115 shifted a random pattern and its
-complement through both chains of the partition's final netlist in
-simulation, and each flop held the bit that the stitched order gives. The
-same test through all 16 chains of the stage passed on the layout of run
-024.
+No chain holds more than 800 flops. Run 043 shifted a random pattern and its
+complement through both chains of the partition's final netlist and through
+all 16 chains of the stage in simulation, and each flop held the bit that
+the stitched order gives.
 
 
 Partition budgets
 =================
 
 The partition's port budgets are derived from the top floorplan in
-*Surat-SALU specification*, section "Port budgets". One set serves all four
-copies.
+*Surat-SALU specification*, section "Port budgets", again for 800 ps. One
+set serves all four copies, and the partition's SDC in the hand-off holds
+them.
 
-.. list-table:: Budgets of ``salu_unit`` in ``func``
+.. list-table:: Budgets of ``salu_unit`` in ``func`` at 800 ps
    :header-rows: 1
-   :widths: 30 10 12 12 36
+   :widths: 34 10 12 12 32
 
    * - Ports
      - Edge
      - Maximum
      - Minimum
-     - Set by
-   * - ``pkt_*``, ``cp_*`` inputs
+     - Release 1.2 maximum
+   * - packet and control fields (``pkt_valid``, ``pkt_slot``,
+       ``pkt_index``, ``pkt_opa``, ``pkt_opb``, ``cp_valid``, ``cp_write``,
+       ``cp_space``, ``cp_addr``, ``cp_half_enable``)
+     - west
+     - 250 ps
+     - -50 ps
+     - 450 ps
+   * - ``pkt_imm``, ``cp_wdata``
+     - west
+     - 350 ps
+     - -50 ps
+     - 450 ps
+   * - ``res_*``
+     - east
+     - 380 ps
+     - -50 ps
+     - 500 ps
+   * - ``cp_rvalid``, ``cp_rdata``
      - west
      - 450 ps
      - -50 ps
-     - an east-column input, which starts at an edge-3 register in the west
-       band and crosses the west column on M6 and M7
-   * - ``cp_rvalid``, ``cp_rdata``, ``res_*``
-     - west, east
      - 500 ps
-     - -50 ps
-     - a west-column result, which crosses the east column to the east band
-   * - ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``rst_n``, ``scan_*``
      - south
-     - 450 ps
+     - 360 ps
      - -50 ps
-     - as the inputs
-   * - ``scan_out``
-     - south
-     - 500 ps
-     - -50 ps
-     - as the outputs
+     - 450 and 500 ps
 
 In ``shift`` each partition port has 3,000 ps (30% of the period) as its
 maximum and -50 ps as its minimum.
@@ -718,8 +820,8 @@ about the x axis, so each copy has its inputs on the west, its outputs on the
 east and its clock pin on the row channel. The -50 ps minimums cover the
 clock skew between the levels at FF, and the partition pads its port paths
 for them in its own run, so the four copies carry the same pads. Flat timing
-of all four copies in run 024 met the boundary paths with +159.4 ps of setup
-at SS and +76.9 ps of hold at FF.
+of all four copies in run 043 met every boundary path with +64.6 ps of setup
+at SS and +75.7 ps of hold at FF.
 
 
 What was not checked
@@ -737,12 +839,10 @@ These checks were not made, or rest on an estimate.
   macro power and on a zero-delay activity. The drop is static only, with
   ideal supplies at the feeds. No dynamic drop or current density was
   checked.
-* The sign-off drc draws a sample of 10 um windows, 58 of the top's 288 (run
-  025) and 36 of the partition's 48 (run 115), favouring those with more
-  wires. Six draws of the top on the release 1.1 layouts reached 126 of its
-  windows, and eight of the partition 47 of its 48 (run 029). A marker
-  outside the drawn windows is not seen. No run has checked the whole
-  assembled die.
+* The sign-off's drc checks a die of more than 36 windows of 10 um on 36 of
+  them or a fifth of them, whichever is more: 36 of the partition's 48 and
+  58 of the top's 288. The rest of the die has no DRC here, and no run has
+  checked the whole assembled die.
 * The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device. The memories are taken as their
   LEF pins, and the top traces only to the partitions' pins, which the
@@ -752,30 +852,26 @@ These checks were not made, or rest on an estimate.
   mode, so neither their switching nor a capture cycle (``test_mode`` 1,
   ``scan_en`` 0) is timed. No test patterns or fault coverage come with the
   stage.
-* The proof of the top against its RTL leaves 36 of 17,426 compare points to
-  64 random runs of 20,000 cycles (run 025). The equivalence and RTL checks
-  compare with ``scan_en`` and ``test_mode`` at 0, and the scan shift test
-  covers the chains.
 * The shift-mode reset bypass (``test_mode`` selects ``rst_n`` over the
   synchronized reset) is listed with its reason in the crossing check and not
-  verified by it (run 025).
-* ECO 1's layouts were drawn by the sign-off drc in its default windows
-  only, and the partition's ECO Liberty was compared with release 1.1's
-  view table by table, not with flat timing port by port (run 032).
+  verified by it.
 * The stage's Liberty was compared with flat timing at SS and FF in
   ``func`` only, with an input slew of 0 ps and a load of 5 fF, and not at
-  the reset, scan and test ports (run 026). The TT view was not compared, and
-  no view is written for ``shift``.
+  the reset, scan and test ports. The TT view was not compared, and no view
+  is written for ``shift``.
 
 
 Open items
 ==========
 
-* The pin map is not frozen. The abutting crossbar needs a fixed header pin
-  order before the chip floorplan can rely on it.
+* The pin map is not frozen, and release 2.0 moved 778 of the stage's 801
+  signal pins against release 1.2. The abutting crossbar needs a fixed
+  header pin order before the chip floorplan can rely on it.
 * The chip's bump plan is not yet known to match the bump array that the
   stage assumes.
-* After ECO 1 the partition's same-index loop keeps +15.8 ps of setup at SS
-  in its sign-off and +5.9 ps in flat timing on the flow's parasitics (run
-  032), against about 52 ps before it. A later functional change in the
-  update logic has little room left there.
+* The own grid estimate of the top reads 1.97% against the top's 2% share,
+  on assumed memory power. A chip with more current at the stage's feeds
+  than the assumed bump array gives has no room there.
+* The register arrays lead their driving flops by 30 to 39 ps at SS, short
+  of the plan's 40 to 50 ps, and their remaining hold is padded (hold
+  buffers 6.3% of the partition's cell area).
