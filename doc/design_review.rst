@@ -342,5 +342,6 @@ covering run's outcome, or says that it has not been made yet.
        periods: 15 cycles at 800 ps and 12 at 1,000 ps.
      - the pin monitors' resets run and the testbench's resets run at
        800 ps
-     - passed (run 042): the monitors' five runs, the resets run included,
-       and the sign-off bench at both levels
+     - passed (runs 042 and 043): the monitors' five runs, the resets run
+       included, the sign-off bench at both levels, and the release runs'
+       four pin-monitor faults

@@ -831,8 +831,9 @@ RTL freeze
 
 The RTL of the 1.25 GHz grade is frozen after its first full pass (runs 035
 and 036), with the outlines below. After freeze an RTL change needs a
-reason from a report, a review or a failing test. Each level's sign-off
-configuration holds its die area as a goal.
+reason from a report, a review or a failing test. Each level's locked
+limits hold its die area as a goal (4,122.92 um2 for the partition and
+28,484.08 um2 for the top).
 
 The frozen partition synthesizes to 1,059.0 um2 of standard cells after
 scan, which with the four register arrays fills 56.8% of release 1.2's
