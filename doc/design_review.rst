@@ -265,8 +265,9 @@ those of release 1.2), the loop's required arrival (about 907 ps, so about
 -74 ps), the IR scaling (0.91% to 1.14% in the partition, 1.69% to 2.11% at
 the top), the testbench's time-outs and reset lengths at 0.8 ns and the
 80 ps clock-slew limit. Those held. Rows G1 to G4 are the faults that the
-review showed, and the plan was fixed for each. Row G5 was found after the
-review, by the grade's first full pass. The status column gives the
+review showed, and the plan was fixed for each. Rows G5 and G6 were found
+after the review, G5 by the grade's first full pass and G6 in the testbench
+after release 2.0. The status column gives the
 covering run's outcome, or says that it has not been made yet.
 
 .. list-table::
@@ -345,3 +346,13 @@ covering run's outcome, or says that it has not been made yet.
      - passed (runs 042 and 043): the monitors' five runs, the resets run
        included, the sign-off bench at both levels, and the release runs'
        four pin-monitor faults
+   * - G6
+     - The testbench's second R6 sweep (``rst_n`` falling in each ``clk``
+       cycle of an APB write) held ``rst_n`` low for a fixed 12 cycles at
+       800 ps, below the 15-cycle minimum. The design passed it, but the
+       sweep was not run at the specification's length.
+     - minor
+     - The sweep holds ``rst_n`` low for the derived minimum, 15 cycles at
+       800 ps.
+     - the testbench's resets run at 800 ps
+     - not run yet

@@ -2318,10 +2318,10 @@ module salu_tb;
     if (okay_count == 0 || error_count_local == 0)
       fail("R6: the sweep did not cross the commit edge");
 
-    note("R6: rst_n low for 12 clk cycles, the shortest the interface allows");
+    note($sformatf("R6: rst_n low for %0d clk cycles, the shortest the interface allows", core_reset_minimum));
     for (int k = 6; k <= int'(length / clk_period) + 8; k++) begin
       set_pclk_phase(phases[(k + 2) % 5]);
-      write_with_core_reset(2, 60, k * clk_period, 0.3, 12, "R6 sweep at 12 cycles", okay_count,
+      write_with_core_reset(2, 60, k * clk_period, 0.3, core_reset_minimum, "R6 sweep at the minimum", okay_count,
                             error_count_local);
     end
 
