@@ -355,4 +355,5 @@ covering run's outcome, or says that it has not been made yet.
      - The sweep holds ``rst_n`` low for the derived minimum, 15 cycles at
        800 ps.
      - the testbench's resets run at 800 ps
-     - not run yet
+     - passed (run 044): the sweep at 15 cycles, the bench at both levels
+       and the pin monitors' five runs
