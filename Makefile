@@ -30,6 +30,8 @@ help:
 	@echo "make handoff     hand-off views of both levels from the final layouts (handoff-compare after it)"
 	@echo "make compare-extraction  the flow's parasitics against sign-off's on the worst paths of both levels"
 	@echo "make footprint-1.2  the partition abstract and the stage's pins against release 1.2's (after release-1.2)"
+	@echo "make release-2.0 release 2.0 rebuilt from its own commit in build/release-2.0 (outside CI)"
+	@echo "make footprint-2.0  both levels' pins against release 2.0's, with every moved pin (after release-2.0)"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -125,3 +127,26 @@ footprint-1.2:
 	  $(UNIT_LEF) --table $(FOOTPRINT_OUT)/salu_unit_lef.txt
 	python3 flow/handoff/compare_footprint.py $(RELEASE_1_2_TREE)/build/salu_eco/salu.def \
 	  build/salu/final/salu.def --table $(FOOTPRINT_OUT)/salu_pins.txt
+
+# Release 2.0, rebuilt from its own commit, and the pins against it
+# RELEASE_2_0_TREE may name another clean build of that commit. The moved pins of both levels are
+# written as CSV tables for the integration notes.
+RELEASE_2_0_COMMIT := a534001
+RELEASE_2_0_TREE ?= build/release-2.0
+
+.PHONY: release-2.0
+release-2.0:
+	rm -rf build/release-2.0
+	git worktree prune
+	git worktree add --detach build/release-2.0 $(RELEASE_2_0_COMMIT)
+	cd build/release-2.0 && git log -1 --format='release 2.0: commit %h, %s'
+	$(MAKE) -C build/release-2.0 signoff > build/release-2.0.log 2>&1; status=$$?; \
+	  tail -5 build/release-2.0.log; exit $$status
+
+.PHONY: footprint-2.0
+footprint-2.0:
+	mkdir -p $(FOOTPRINT_OUT)
+	python3 flow/handoff/compare_footprint.py $(RELEASE_2_0_TREE)/build/salu_unit/views/salu_unit.lef \
+	  $(UNIT_LEF) --table $(FOOTPRINT_OUT)/salu_unit_lef_2.0.txt --moves $(FOOTPRINT_OUT)/salu_unit_moves_2.0.csv
+	python3 flow/handoff/compare_footprint.py $(RELEASE_2_0_TREE)/build/salu/final/salu.def \
+	  build/salu/final/salu.def --table $(FOOTPRINT_OUT)/salu_pins_2.0.txt --moves $(FOOTPRINT_OUT)/salu_moves_2.0.csv

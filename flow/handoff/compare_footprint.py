@@ -137,11 +137,18 @@ def group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+def pin_order(name):
+    """Sort key: the bus name, then the bit as a number."""
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old", type=Path)
     parser.add_argument("new", type=Path)
     parser.add_argument("--table", type=Path, help="also write the report to this file")
+    parser.add_argument("--moves", type=Path, help="write every moved pin, old and new, to this CSV file")
     arguments = parser.parse_args()
 
     old_width, old_height, old_pins = read(arguments.old)
@@ -209,6 +216,22 @@ def main():
     print(report)
     if arguments.table:
         arguments.table.write_text(report + "\n")
+
+    # list every moved pin by the centre of its first shape
+    if arguments.moves:
+        def centre(shape):
+            return (shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2
+        rows = ["pin,old_layer,old_edge,old_x,old_y,new_layer,new_edge,new_x,new_y,distance"]
+        for name in sorted(set(old_pins) & set(new_pins), key=pin_order):
+            old_shape, new_shape = sorted(old_pins[name])[0], sorted(new_pins[name])[0]
+            if sorted(old_pins[name]) == sorted(new_pins[name]):
+                continue
+            (old_x, old_y), (new_x, new_y) = centre(old_shape), centre(new_shape)
+            distance = abs(new_x - old_x) + abs(new_y - old_y)
+            rows.append(f"{name},{old_shape[0]},{edge(old_shape, old_width, old_height)},{old_x:.3f},{old_y:.3f},"
+                        f"{new_shape[0]},{edge(new_shape, new_width, new_height)},{new_x:.3f},{new_y:.3f},{distance:.3f}")
+        arguments.moves.write_text("\n".join(rows) + "\n")
+        print(f"Moved pins: {len(rows) - 1} written to {arguments.moves}")
 
 
 if __name__ == "__main__":
