@@ -357,3 +357,53 @@ covering run's outcome, or says that it has not been made yet.
      - the testbench's resets run at 800 ps
      - passed (run 044): the sweep at 15 cycles, the bench at both levels
        and the pin monitors' five runs
+
+Tape-out base review
+====================
+
+The plan of release 2.1 (a frozen pin plan and spare cells at both levels)
+was reviewed against the requirements, the whole plan, the locked limits and
+release 2.0's records, and the pin plan and the spare cells were worked
+through the design's budgets and checks. The pin groups fit their edges at
+two tracks: the stage's 512 header pins need 49.2 um of its 119.34 um west
+edge, and the partition's 283 west pins 27.2 um of its 53.73 um edge. No
+fault was found in the pin plan. Rows T1 and T2 are the faults found in the
+spare cells, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - Every spare flop was on a ``clk`` leaf net. A fix after tape-out
+       that needs one more register on the APB side of the handshake
+       (85 ``pclk`` flops on their own small tree) could only use a ``clk``
+       spare flop, which makes two unsynchronized crossings and fails the
+       crossings check, or move its clock pin to a ``pclk`` leaf, which
+       changes both trees and their clock slew.
+     - serious
+     - Clusters within about 15 um of a ``pclk`` register get spare flops
+       on ``pclk``. The specification gives the number of spare flops in
+       each domain.
+     - the spare-cell report of each level, the clock-slew check and the
+       crossings check on release 2.1's layouts
+     - not run yet
+   * - T2
+     - Every spare flop's clock is free-running. A spare flop that extends
+       a gated register, as ECO 1 extended the decoded instruction by up
+       to four flops, loads every cycle while the register holds, so the
+       bits disagree after one gated cycle. Holding it needs a
+       recirculating mux per flop, and the listed gates covered that for
+       at most one of a cluster's two flops.
+     - minor
+     - Each cluster holds one AOI22 and one inverter for each spare flop,
+       and a spare flop that extends a gated register holds its value
+       through that mux.
+     - the spare-cell report of each level
+     - not run yet
