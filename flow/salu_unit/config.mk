@@ -42,7 +42,6 @@ export MACRO_PLACEMENT_TCL = $(UNIT_DIR)floorplan.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
-export IO_CONSTRAINTS = $(UNIT_DIR)pins.tcl
 export PDN_TCL = $(UNIT_DIR)pdn.tcl
 export POST_FLOORPLAN_TCL = $(UNIT_DIR)scan_swap.tcl
 
@@ -51,6 +50,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # Placement
+# Every signal pin is placed by script at its planned position before the pin placer runs, which then
+# finds no pin left to place. The script stops if its positions differ from the frozen plan.
+export PRE_IO_PLACEMENT_TCL = $(UNIT_DIR)pins.tcl
+export UNIT_PIN_PLAN = $(UNIT_DIR)pin_plan.csv
 export UNIT_SCAN_CHAINS = 2
 export UNIT_SCAN_LENGTH = 800
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(UNIT_DIR)macro_ties.tcl
