@@ -156,6 +156,9 @@ if {$partition ne ""} {
     }
 }
 
+# Pins against the frozen plan
+source [file join [file dirname [info script]] check_pins.tcl]
+
 if {$failures} {
     give_up
 }

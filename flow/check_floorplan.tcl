@@ -146,51 +146,8 @@ foreach inst [$block getInsts] {
 }
 check "keep-outs clear" [expr {$intruders == 0}] "$intruders cells within 1 um of a macro"
 
-# Pins: edge and layer
-proc planned_side {name} {
-    foreach {pattern side layer} {
-        pkt_* west M4  cp_* west M4  res_* east M4
-        clk south M5  rst_n south M5  scan_* south M5
-    } {
-        if {[string match $pattern $name]} {
-            return [list $side $layer]
-        }
-    }
-    return {}
-}
-set die [$block getDieArea]
-set misplaced {}
-set pin_count 0
-foreach port [$block getBTerms] {
-    if {[[$port getNet] getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$port getName]
-    set plan [planned_side $name]
-    set pins [$port getBPins]
-    if {$plan eq "" || [llength $pins] != 1} {
-        lappend misplaced "$name (no plan or [llength $pins] pins)"
-        continue
-    }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    set layer [[$box getTechLayer] getName]
-    if {[$box xMin] <= [$die xMin]} {
-        set side west
-    } elseif {[$box xMax] >= [$die xMax]} {
-        set side east
-    } elseif {[$box yMin] <= [$die yMin]} {
-        set side south
-    } elseif {[$box yMax] >= [$die yMax]} {
-        set side north
-    } else {
-        set side inside
-    }
-    if {[list $side $layer] ne $plan} {
-        lappend misplaced "$name on $side $layer, planned [join $plan { }]"
-    }
-    incr pin_count
-}
-check "pins" [expr {[llength $misplaced] == 0}] "$pin_count signal pins, [llength $misplaced] off plan [lrange $misplaced 0 4]"
+# Pins against the frozen plan
+source [file join [file dirname [info script]] check_pins.tcl]
 
 # Scan chains
 # Each scan flop's SI is traced back through buffers and inverters to the flop or port that feeds it;
