@@ -100,3 +100,21 @@ foreach channel_box $channels {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     puts [format "Channel blockage: %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
 }
+
+# Keep the foot of each channel open for its wires
+# The channel's wires fan out below the macro row to the read and write logic. With cells packed up to
+# the halo there, the detailed router left 300 to 470 violations under the channels in half of the
+# placements tried. Eight rows below each channel and its two halos are kept free of cells, up to the
+# first row that the halo cuts. The blockage is soft because the fixed tap cells in those rows would
+# fail the placement check under a hard one.
+foreach channel_box $channels {
+    lassign $channel_box x0 y0 x1 y1
+    set x0 [expr {$x0 - 1.0}]
+    set x1 [expr {$x1 + 1.0}]
+    set y1 [expr {$core_y0 + floor(($y0 - 1.0 - $core_y0) / 0.270) * 0.270}]
+    set y0 [expr {$y1 - 8 * 0.270}]
+    set foot [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $foot setSoft
+    puts [format "Channel foot blockage: %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+}
