@@ -170,14 +170,15 @@ $(eval $(call prove,placed,$(UNIT_PLACED_NETLIST)))
 unit-synth-equivalence: $(UNIT_EQUIVALENCE)/synthesized/pass
 unit-equivalence: $(UNIT_EQUIVALENCE)/placed/pass
 
-# Floorplan and scan targets on the placed partition
-# UNIT_CHECK_PLACED_DEF names another DEF to check.
+# Floorplan, pin and scan targets on the placed partition
+# UNIT_CHECK_PLACED_DEF names another DEF to check, and UNIT_CHECK_PIN_PLAN another plan.
 UNIT_CHECK_PLACED_DEF ?= $(UNIT_PLACED_DEF)
+UNIT_CHECK_PIN_PLAN ?= flow/salu_unit/pin_plan.csv
 
 .PHONY: unit-check-floorplan
 unit-check-floorplan: $(UNIT_CHECK_PLACED_DEF)
-	CHECK_DEF=$(UNIT_CHECK_PLACED_DEF) CHECK_CONFIG=flow/salu_unit/config.mk FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_init flow/check_floorplan.tcl
+	CHECK_DEF=$(UNIT_CHECK_PLACED_DEF) CHECK_CONFIG=flow/salu_unit/config.mk CHECK_PIN_PLAN=$(UNIT_CHECK_PIN_PLAN) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_floorplan.tcl
 
 # Early sign-off on the placed partition
 .PHONY: unit-early-signoff

@@ -252,17 +252,19 @@ salu-scan-shift-cut: salu-scan-order $(salu_scan)/cells.v
 	  grep -q '^SCAN FAIL: [0-9]* mismatches' $(salu_scan_cut)/shift.log \
 	  || { echo "The cut was not caught"; tail -5 $(salu_scan_cut)/shift.log; exit 1; }
 
-# Final checks of the routed top: hold buffers and SLVT share of its own cells, channels between partitions
+# Final checks of the routed top: hold buffers and SLVT share of its own cells, channels between partitions,
+# pins against the frozen plan
 # Each input can be named on the command line.
 SALU_HOLD_LIMIT ?= 10
 SALU_SLVT_LIMIT ?= 28
 SALU_CHANNEL_LIMIT ?= 10
 SALU_CHECK_DEF ?= $(salu_final)/salu.def
 SALU_CHECK_UNIT_LEF ?= $(unit_views)/salu_unit.lef
+SALU_CHECK_PIN_PLAN ?= $(SALU_ROOT)/flow/salu/pin_plan.csv
 
 .PHONY: salu-final-check
 salu-final-check:
 	CHECK_DEF=$(SALU_CHECK_DEF) CHECK_LEFS="$(salu_platform)/lef/fakeram_256x64.lef $(SALU_CHECK_UNIT_LEF)" \
 	  CHECK_PARTITION=salu_unit CHECK_HOLD_LIMIT=$(SALU_HOLD_LIMIT) CHECK_SLVT_LIMIT=$(SALU_SLVT_LIMIT) \
-	  CHECK_CHANNEL_LIMIT=$(SALU_CHANNEL_LIMIT) FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_CHANNEL_LIMIT=$(SALU_CHANNEL_LIMIT) CHECK_PIN_PLAN=$(SALU_CHECK_PIN_PLAN) FLOW_HOME=$(FLOW_HOME) \
 	  $(SALU_PIN) openroad -exit -no_init -no_splash $(SALU_ROOT)/flow/check_final.tcl

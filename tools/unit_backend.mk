@@ -196,7 +196,7 @@ unit-picture: $(UNIT_PICTURE_DEF)
 unit-signoff: unit-final unit-views
 	signoff run signoff/salu_unit.toml -j $(THREADS) --out build/signoff/salu_unit $(SIGNOFF_FLAGS)
 
-# Final checks of the routed partition: hold buffers and SLVT share
+# Final checks of the routed partition: hold buffers, SLVT share and pins against the frozen plan
 # UNIT_CHECK_DEF names another DEF to check.
 UNIT_HOLD_LIMIT ?= 10
 UNIT_SLVT_LIMIT ?= 28
@@ -205,5 +205,5 @@ UNIT_CHECK_DEF ?= $(UNIT_FINAL_DEF)
 .PHONY: unit-final-check
 unit-final-check: $(UNIT_CHECK_DEF)
 	CHECK_DEF=$(UNIT_CHECK_DEF) CHECK_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	  CHECK_HOLD_LIMIT=$(UNIT_HOLD_LIMIT) CHECK_SLVT_LIMIT=$(UNIT_SLVT_LIMIT) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_init flow/check_final.tcl
+	  CHECK_HOLD_LIMIT=$(UNIT_HOLD_LIMIT) CHECK_SLVT_LIMIT=$(UNIT_SLVT_LIMIT) CHECK_PIN_PLAN=$(UNIT_CHECK_PIN_PLAN) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_final.tcl
