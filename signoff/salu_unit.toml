@@ -103,7 +103,15 @@ release = true
 name = "floorplan_check_pin_moved"
 build = "python3 tests/cases/move_pin.py build/salu_unit/placed/salu_unit.def res_valid"
 command = "make unit-check-floorplan UNIT_CHECK_PLACED_DEF=build/salu_unit/placed/salu_unit.def"
-says = "res_valid on west M4, planned east M4"
+says = "res_valid: planned east M4 (76.692, 11.724) 0.024 x 0.084, found west M4 (0.042, 11.724)"
+needs = ["build/salu_unit/placed/salu_unit.def"]
+release = true
+
+[[fault]]
+name = "floorplan_check_pin_shifted"
+build = "python3 tests/cases/shift_pin.py build/salu_unit/placed/salu_unit.def 'cp_wdata[63]' 2"
+command = "make unit-check-floorplan UNIT_CHECK_PLACED_DEF=build/salu_unit/placed/salu_unit.def"
+says = "cp_wdata[63]: planned west M4 (0.042, 46.380) 0.024 x 0.084, found west M4 (0.042, 46.476)"
 needs = ["build/salu_unit/placed/salu_unit.def"]
 release = true
 
