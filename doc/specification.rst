@@ -554,7 +554,9 @@ The four register-array macros stand along the partition's north edge as
 two mirrored pairs, ``MY`` to the west of ``R0`` in each pair, so that each
 pair's pins face a shared channel. No macro is rotated. The port registers
 lie along the west edge, the read, update and forwarding logic under the
-macros, and the result registers along the east edge.
+macros, and the result registers along the east edge. Cells are kept out of
+the pair channels and out of eight rows under the foot of each channel,
+where the channel's wires fan out to the logic below.
 
 Pins and routing layers
 -----------------------
@@ -587,6 +589,43 @@ M9 carry power only.
 
 Macro placement, keep-outs, pin placement, channels and the power grid are
 written as scripts that find the objects by query.
+
+Partition pin plan
+------------------
+
+The partition's pins follow a frozen plan. A script places every signal pin
+at a position that it derives from the die, the routing tracks and the macro
+row, and the pin placer places none. Each group is a bus in bit order along
+one edge, with bit 0 at the south or west end. Pins are on M4 on the west
+and east edges and on M5 on the south edge, two tracks (0.096 um) apart, and
+each pin is 0.024 um wide along its edge and reaches 0.084 um into the die.
+
+On the west edge, the valids, slots, indexes and the control-plane answer
+run without gaps up to the highest track at least one track below the macro
+row. The operand, immediate and write-data buses stand beside the row, where
+their registers sit. The results leave on the east edge with the valid and
+the predicate below the data. The clock, reset and scan pins are on the
+south edge, with ``clk`` on the track nearest the middle of the edge.
+
+Every group keeps its span of release 2.0, except ``res_valid`` and
+``res_pred``, which moved below the result data. Release 2.0 had bit 0 at
+the north end of each bus, so most bus pins moved within their spans.
+
+.. csv-table:: Partition pin plan (um)
+   :file: ../flow/salu_unit/pin_plan.csv
+   :header-rows: 1
+
+``first`` and ``last`` are the centres of the first and last pins along the
+edge (y on the west and east edges, x on the south edge), and ``width`` and
+``depth`` the size of a pin along the edge and into the die. The flow writes
+the positions that it used to ``3_pin_plan.csv`` among its reports, and it
+stops if they differ from the plan. The floorplan check of the placed
+partition and the final checks of both levels hold every pin to the plan
+within 1 nm.
+
+The plan is frozen from release 2.1 on. Every later release keeps each pin's
+name, layer, shape and position. Moving a pin needs a new release, whose
+integration notes list every moved pin.
 
 
 Clocking
