@@ -63,7 +63,9 @@ export TOP_SCAN_APB_CHAINS = 15
 export TOP_SCAN_LENGTH = 800
 
 # Pins
+# Every signal pin is placed by pins.tcl at its place in the frozen plan, so the pin placer moves none.
 export PRE_IO_PLACEMENT_TCL = $(salu_flow)/pins.tcl
+export TOP_PIN_PLAN = $(salu_flow)/pin_plan.csv
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
