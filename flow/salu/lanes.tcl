@@ -1,4 +1,4 @@
-# Lane registers beside their partitions
+# Lane and output registers beside their pins
 
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
@@ -117,3 +117,29 @@ foreach unit $units {
   puts [format "Lanes: %s, %s column, %d registers and %d other cells moved to x %.2f um" \
     [$unit getName] $column $registers [expr {[llength $moved] - $registers}] [expr {$left / $scale}]]
 }
+
+# Move each output register beside its result pin
+# A unit of the west column reaches the east band across the east column. Global placement left some of
+# its output registers beside the partition's own pins in the column channel, and their output paths to
+# the east edge lost about 70 ps of setup. Every register that drives a result port therefore moves to
+# the east edge at the height of its pin, followed by its inverter and port buffer, so that the long
+# wire is the crossing into the register.
+set core_right [[$block getCoreArea] xMax]
+set moved 0
+foreach port [$block getBTerms] {
+  if {![string match res_* [$port getName]]} continue
+  set cells [driving_cells [$port getNet]]
+  if {[llength $cells] == 0} {
+    utl::error FLW 954 "No register drives the result port [$port getName]"
+  }
+  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x $core_right
+  foreach cell [lreverse $cells] {
+    set x [expr {$x - [[$cell getMaster] getWidth]}]
+    $cell setLocation $x $pin_y
+    $cell setPlacementStatus PLACED
+  }
+  incr moved
+}
+puts "Lanes: $moved output registers moved beside their result pins"
