@@ -627,6 +627,62 @@ The plan is frozen from release 2.1 on. Every later release keeps each pin's
 name, layer, shape and position. Moving a pin needs a new release, whose
 integration notes list every moved pin.
 
+Pin plan of the top
+-------------------
+
+From release 2.1 on, every signal pin of ``salu`` has a fixed place. The
+pins form the groups of the table below, and each group is a bus in the
+order of its ``pins`` column, at one pitch along one edge. A range
+``name[lo:hi]`` stands for its bits from lo to hi in that order. Pins on the
+west and east edges are on M4 and run from south to north, and pins on the
+south and north edges are on M5 and run from west to east. ``first`` and
+``last`` are the centres of the first and last pin along the edge, in um.
+Every pin is 0.024 um wide along its edge and reaches 0.084 um into the die,
+with its centre on a routing track.
+
+.. csv-table:: Frozen pin plan of ``salu``
+   :file: ../flow/salu/pin_plan.csv
+   :header-rows: 1
+   :widths: 8 6 5 7 6 7 6 6 49
+
+The pin script of the placement flow finds the partitions, the action RAMs
+and the bands by query and derives each group's first pin from them. It
+places every pin, writes the positions that it used to the placement
+reports and stops if one differs from the table, so the pin placer that
+follows has no pin left to place.
+
+- The header starts 2 um above the south-west corner of the die, in the west
+  band below the action RAMs, where the input registers stand.
+- The match result is centred over the channel between the action RAMs. Its
+  pitch of seven tracks leaves M5 tracks between its wires for the RAMs' own
+  pins in that channel.
+- The results of each unit stand at the east edge beside its output
+  registers, which are placed at the height of their pins. A unit of the
+  east column is centred on its partition's result data pins. A unit of the
+  west column crosses the east column at the height of its own partition's
+  pins, and its bus follows on the outer side of that row's east-column bus.
+- APB, ``pclk``, the resets and the test controls run at 13 tracks over the
+  south end of the west band, where the APB slave and the reset
+  synchronizers sit.
+- The scan chains end at the east edge of the west column, where the
+  partitions' chains leave by the column channel.
+- ``clk`` stands on the track nearest the middle of the column channel, under
+  the clock trunk, as in release 2.0.
+
+The header, match and control groups and the results of the east column
+keep the span that they had in release 2.0 within 1.8 um, which leaves the
+neighbours' routes nearly as they were. Release 2.0 put the west column's
+results at the two ends of the east edge, where the south-west unit's
+crossing had the least slack of all result paths, and its scan pins in two
+clusters. Those groups moved. Release 2.0's pins stood in no bit order, so
+only ``clk`` and ``hdr_data[0]`` keep their exact positions, and the other
+799 signal pins moved along their edges.
+
+The plan is frozen. Every later release keeps each pin's name, layer, shape
+and position, and a pin can move only in a new release whose integration
+notes list every moved pin. The top's final layout check holds every placed
+pin to the table.
+
 
 Clocking
 ========
