@@ -55,12 +55,22 @@ export PDN_TCL = $(salu_flow)/pdn.tcl
 # Scan
 # The top's own flops form chains 8 to 14 on clk and chain 15 on pclk, as the constraints assume. The
 # partitions' chains 0 to 7 pass through to their ports. After global placement the lanes' port
-# registers move beside their partitions first, and the chains are stitched by the new places.
+# registers move beside their partitions first, the chains are stitched by the new places, and the spare
+# cells are added outside the chains.
 export POST_FLOORPLAN_TCL = $(salu_flow)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(salu_flow)/post_global_place.tcl
 export TOP_SCAN_CORE_CHAINS = 8 9 10 11 12 13 14
 export TOP_SCAN_APB_CHAINS = 15
 export TOP_SCAN_LENGTH = 800
+
+# Spare cells
+# Clusters on a square grid of 20 um reach every logic cell within 14.1 um, the pitch over the root of
+# two. Their cells are RVT. A cluster within reach of a pclk register takes pclk flops, any other clk
+# flops.
+export SPARE_PITCH = 20
+export SPARE_REACH = 15
+export SPARE_FLAVOUR = R
+export SPARE_CLOCKS = pclk clk
 
 # Pins
 # Every signal pin is placed by pins.tcl at its place in the frozen plan, so the pin placer moves none.

@@ -57,9 +57,17 @@ export UNIT_PIN_PLAN = $(UNIT_DIR)pin_plan.csv
 export UNIT_SCAN_CHAINS = 2
 export UNIT_SCAN_LENGTH = 800
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(UNIT_DIR)macro_ties.tcl
-export POST_GLOBAL_PLACE_TCL = $(UNIT_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(UNIT_DIR)post_global_place.tcl
 export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
+
+# Spare cells
+# Clusters on a square grid of 20 um reach every logic cell within 14.1 um, the pitch over the root of
+# two. Their cells are RVT, like most of the flops.
+export SPARE_PITCH = 20
+export SPARE_REACH = 15
+export SPARE_FLAVOUR = R
+export SPARE_CLOCKS = clk
 
 # Clock tree
 # The tree is built from LVT buffers, with a bound on the skew and a slew at the register pins well
