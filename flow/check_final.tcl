@@ -76,17 +76,29 @@ puts "Read [$block getName]: [llength [$block getInsts]] instances"
 # The hold repair names every buffer it inserts hold<n>, and a later resize keeps the name but may
 # change the master to a BUFx. Match the name, not the master, because the port, rebuffer and load_slew
 # buffers and the top's clock tap and delay cells use HB masters too.
+# Spare cells (spare_c<NN>_<kind>_<i>) are counted apart and left out of both shares.
 set cell_count 0
 set cell_area 0.0
 set slvt_count 0
 set hold_count 0
 set hold_area 0.0
+set spare_count 0
+set spare_area 0.0
+set spare_slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[regexp {^spare_c\d\d_[a-z0-9]+_\d+$} [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr spare_slvt
+        }
+        continue
+    }
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -106,14 +118,18 @@ if {$cell_count == 0} {
 set limit $::env(CHECK_HOLD_LIMIT)
 set share [expr {100.0 * $hold_area / $cell_area}]
 check "hold buffers" [expr {$share < $limit}] \
-    [format "%.2f%% of standard-cell area (%d cells, %.1f of %.1f um2), limit under %s%%" \
+    [format "%.2f%% of standard-cell area without spare cells (%d cells, %.1f of %.1f um2), limit under %s%%" \
         $share $hold_count $hold_area $cell_area $limit]
 
 # SLVT share of standard cells
 set limit $::env(CHECK_SLVT_LIMIT)
 set share [expr {100.0 * $slvt_count / $cell_count}]
 check "SLVT share" [expr {$share <= $limit}] \
-    [format "%.2f%% of standard cells (%d of %d), limit %s%%" $share $slvt_count $cell_count $limit]
+    [format "%.2f%% of standard cells without spare cells (%d of %d), limit %s%%" $share $slvt_count $cell_count $limit]
+
+# Spare cells, for the record
+puts [format "Spare cells: %d cells, %.2f um2, %.2f%% of the standard-cell area with them, %d SLVT" \
+    $spare_count $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] $spare_slvt]
 
 # Channels between the partitions
 # The copies are sorted into a north and a south row by their centres, then west to east in each row.

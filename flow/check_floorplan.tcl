@@ -152,6 +152,7 @@ source [file join [file dirname [info script]] check_pins.tcl]
 # Scan chains
 # Each scan flop's SI is traced back through buffers and inverters to the flop or port that feeds it;
 # the chains are then read forwards from scan_in, and each flop's clock is traced back to its port.
+# Spare flops (spare_c<NN>_flop_<i>) stay out of the chains, with D, SI and SE tied low by a tie cell.
 proc source_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
@@ -185,9 +186,21 @@ proc source_of {net} {
 }
 set next [dict create]
 set flop_count 0
+set spares {}
+set untied {}
 set domains [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^spare_c\d\d_flop_\d+$} [$inst getName]]} {
+        lappend spares [$inst getName]
+        foreach pin {D SI SE} {
+            set from [source_of [[$inst findITerm $pin] getNet]]
+            if {[lindex $from 0] ne "inst" || ![string match TIELO* [[[$block findInst [lindex $from 1]] getMaster] getName]]} {
+                lappend untied "[$inst getName]/$pin"
+            }
+        }
         continue
     }
     incr flop_count
@@ -216,7 +229,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         "$length flops, limit $limit, ends on scan_out\[$chain\]: [expr {$end_ok ? "yes" : "no"}]"
     check "scan chain $chain clock" [expr {[llength $clocks] == 1}] "clocked from [join $clocks {, }]"
 }
-check "scan coverage" [expr {$chained == $flop_count}] "$chained of $flop_count scan flops in chains"
+check "scan coverage" [expr {$chained == $flop_count}] \
+    "$chained of $flop_count scan flops in chains, [llength $spares] spare flops outside them"
+check "spare flops tied" [expr {[llength $untied] == 0}] \
+    "[llength $spares] spare flops, [llength $untied] of their D, SI and SE pins not tied low [lrange $untied 0 4]"
 
 if {$failures} {
     puts "Floorplan check: $failures failed"

@@ -148,13 +148,23 @@ proc netlist_chains {netlist module} {
     return [lindex $counts 0]
 }
 
+# Tell a spare flop by its name
+# Spare flops stay out of the chains, with their scan inputs tied low.
+proc is_spare {inst} {
+    regexp {^spare_c\d\d_flop_\d+$} [$inst getName]
+}
+
+proc spare_count {block} {
+    llength [lmap inst [$block getInsts] { if {[is_spare $inst]} { set inst } else { continue } }]
+}
+
 # Link every scan input of a level to its source
 # Sinks are the scan flops, the partitions' scan inputs and the level's scan outputs.
 proc scan_links {block unit_master} {
     set sinks {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[string match SDFH* $master] && ![is_spare $inst]} {
             lappend sinks [list flop [$inst getName]] [[$inst findITerm SI] getNet]
         } elseif {$master eq $unit_master} {
             foreach term [$inst getITerms] {
@@ -244,7 +254,7 @@ proc walk_chain {block next chain units} {
 proc flop_clocks {block} {
     set clocks [dict create]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
             continue
         }
         set found [clock_of [$inst findITerm CLK]]
@@ -273,7 +283,8 @@ set unit_clocks [flop_clocks $unit_block]
 if {[dict size $unit_clocks] != $unit_flops} {
     fail "$unit_master has [dict size $unit_clocks] scan flops and $unit_flops on its chains"
 }
-puts "Scan order: $unit_master has $unit_count chains of [lmap chain [dict values $unit_chains] { llength [lindex $chain 0] }] flops"
+puts "Scan order: $unit_master has $unit_count chains of [lmap chain [dict values $unit_chains] { llength [lindex $chain 0] }] flops,\
+      [spare_count $unit_block] spare flops outside them"
 
 # Read the top's chains
 set top_name [$top_block getName]
@@ -398,6 +409,7 @@ if {$own_core ne $planned(TOP_SCAN_CORE_CHAINS) || $own_apb ne $planned(TOP_SCAN
           the settings {$planned(TOP_SCAN_CORE_CHAINS)} and {$planned(TOP_SCAN_APB_CHAINS)}"
 }
 puts "Scan order: $chain_total chains, the top's own {$own_core} on clk and {$own_apb} on pclk as the settings say"
+puts "Scan order: [dict size $top_clocks] own scan flops of $top_name in chains, [spare_count $top_block] spare flops outside them"
 
 # Name an instance as the netlist does
 proc verilog_name {name} {

@@ -19,11 +19,15 @@ proc insertion {pin} {
     return [list $late $early [expr {($late + $early) / 2.0}]]
 }
 
-# Sort the clock pins into flops, clock gates and register-array pins
+# Sort the clock pins into flops, spare flops, clock gates and register-array pins
 set flops {}
+set spares {}
 foreach pin [all_registers -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master ne "fakeregfile_128x64" && ![string match ICG* $master]} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^spare_c\d\d_flop_\d+$} [get_full_name $cell]]} {
+        lappend spares $pin
+    } elseif {$master ne "fakeregfile_128x64" && ![string match ICG* $master]} {
         lappend flops $pin
     }
 }
@@ -60,6 +64,17 @@ if {[llength $gates]} {
     puts [format "%-44s %6d %8.1f %8.1f %8.1f %8.1f" "clock gates" [llength $gates] [tcl::mathfunc::min {*}$gate_times] \
         [expr {[tcl::mathop::+ {*}$gate_times] / [llength $gate_times]}] [tcl::mathfunc::max {*}$gate_times] \
         [tcl::mathfunc::max {*}[lmap pin $gates { get_property $pin slew_max_rise }]]]
+}
+if {[llength $spares]} {
+    set spare_times [lmap pin $spares { insertion $pin }]
+    set spare_middles [lmap times $spare_times { lindex $times 2 }]
+    set spare_latest [tcl::mathfunc::max {*}[lmap times $spare_times { lindex $times 0 }]]
+    puts [format "%-44s %6d %8.1f %8.1f %8.1f %8.1f" "spare flops" [llength $spares] [tcl::mathfunc::min {*}$spare_middles] \
+        [expr {[tcl::mathop::+ {*}$spare_middles] / [llength $spare_middles]}] $spare_latest \
+        [tcl::mathfunc::max {*}[lmap pin $spares { get_property $pin slew_max_rise }]]]
+    if {$spare_latest > $limit} {
+        lappend failures [format "spare flops: insertion %.1f ps, over %.0f ps" $spare_latest $limit]
+    }
 }
 if {$flop_latest > $limit} {
     lappend failures [format "flops: insertion %.1f ps, over %.0f ps" $flop_latest $limit]

@@ -51,10 +51,16 @@ proc verilog_name {name} {
 }
 
 # Link each scan flop to the one before it
+# Spare flops stay out of the chains.
 set next [dict create]
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^spare_c\d\d_flop_\d+$} [$inst getName]]} {
+        incr spare_count
         continue
     }
     incr flop_count
@@ -117,4 +123,4 @@ foreach item $chains {
 }
 puts $file "endtask"
 close $file
-puts "Scan order: [llength $chains] chains written to $::env(SCAN_ORDER)"
+puts "Scan order: [llength $chains] chains written to $::env(SCAN_ORDER), $spare_count spare flops outside them"

@@ -10,15 +10,19 @@ if len(sys.argv) != 3:
 path, target = sys.argv[1], int(sys.argv[2])
 
 # Tie the scan input of the target-th scan flop low
+# Spare flops are not counted, since their scan inputs are tied low already.
 flop = 0
 name = ""
+spare = False
 done = False
 with open(path) as source, open(path + ".new", "w") as out:
     for line in source:
         if line.startswith(" SDFH"):
-            flop += 1
-            name = line.split()[1]
-        if not done and flop == target:
+            spare = re.match(r"spare_c\d\d_flop_\d+$", line.split()[1]) is not None
+            if not spare:
+                flop += 1
+                name = line.split()[1]
+        if not done and not spare and flop == target:
             line, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", line)
             done = count > 0
         out.write(line)
