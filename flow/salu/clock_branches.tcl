@@ -6,14 +6,20 @@ proc late_arrival {pin} {
 }
 
 # Clock pins of the top's own registers on clk
+# Spare flops are left out, so that they move no aim of the tree.
 proc core_register_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} {
+    set cell [get_property $pin instance]
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]] && ![is_spare_flop $cell]} {
       lappend pins $pin
     }
   }
   return $pins
+}
+
+proc is_spare_flop {cell} {
+  regexp {^spare_c\d\d_flop_\d+$} [get_full_name $cell]
 }
 
 proc mean {values} {

@@ -440,6 +440,17 @@ foreach inst [get_cells -filter "ref_name == salu_unit" *] {
   puts [format "Clock report: %s/clk at %.1f ps, slew %.1f ps, registers at %.1f ps" [get_full_name $inst] \
     [late_arrival $pin] [get_property $pin slew_max_rise] [expr {[late_arrival $pin] + $insertion}]]
 }
+foreach clock {clk pclk} {
+  set pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[is_spare_flop [get_property $pin instance]]} { set pin } else { continue }
+  }]
+  if {[llength $pins]} {
+    set arrivals [lmap pin $pins { late_arrival $pin }]
+    puts [format "Clock report: %d spare flops on %s at %.1f to %.1f ps, slew up to %.1f ps" [llength $pins] $clock \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]]]
+  }
+}
 dict for {name driving} $ram_drivers {
   set pin [get_pins $name/clk]
   set earliest [tcl::mathfunc::min {*}[lmap register $driving { late_arrival $register }]]

@@ -293,11 +293,16 @@ foreach item $macros {
 }
 
 # Report the leads with every branch in place
-# Each tap loads the tree a little, so the registers of a later array see the earlier branches.
+# Each tap loads the tree a little, so the registers of a later array see the earlier branches. The
+# mean is that of the design's flops, without the spare flops.
 estimate_parasitics -placement
 set flop_pins {}
+set spare_pins {}
 foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_128x64"} {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^spare_c\d\d_flop_\d+$} [get_full_name $cell]]} {
+        lappend spare_pins $pin
+    } elseif {[get_property $cell ref_name] ne "fakeregfile_128x64"} {
         lappend flop_pins $pin
     }
 }
@@ -307,6 +312,11 @@ foreach {name pins} $drivers_of {
     set arrival [late_arrival [get_pins $name/rclk]]
     puts [format "Register-array lead: %s %.1f ps ahead of its earliest driving register, %.1f ps ahead of the flops' mean" \
         $name [expr {$earliest - $arrival}] [expr {$flop_mean - $arrival}]]
+}
+if {[llength $spare_pins]} {
+    set spare_arrivals [lmap pin $spare_pins { late_arrival $pin }]
+    puts [format "Spare flops: %d on clk at %.1f to %.1f ps, the flops' mean %.1f ps" [llength $spare_pins] \
+        [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] $flop_mean]
 }
 
 # Read both modes against the built tree
