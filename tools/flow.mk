@@ -21,7 +21,8 @@ TOP_RTL := rtl/salu_pkg.sv $(filter-out rtl/salu_pkg.sv,$(sort $(wildcard rtl/*.
 UNIT_CONSTRAINTS := constraints/salu_unit.func.sdc constraints/salu_unit.shift.sdc
 TOP_SDC := constraints/salu.func.sdc
 UNIT_FLOORPLAN_HOOKS := $(addprefix flow/salu_unit/,config.mk floorplan.tcl pdn.tcl scan_swap.tcl)
-UNIT_PLACE_HOOKS := $(addprefix flow/salu_unit/,config.mk pins.tcl pin_plan.csv scan_stitch.tcl macro_ties.tcl)
+UNIT_PLACE_HOOKS := $(addprefix flow/salu_unit/,config.mk pins.tcl pin_plan.csv post_global_place.tcl scan_stitch.tcl \
+  macro_ties.tcl) flow/spare_cells.tcl
 
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))

@@ -234,15 +234,15 @@ salu-scan-shift: salu-scan-order $(salu_scan)/cells.v
 	  grep -q '^SCAN PASS' $(salu_scan)/shift.log && exit $$status || { tail -5 $(salu_scan)/shift.log; exit 1; }
 
 # The same test on a copy of the top netlist with one scan link cut
-# The scan input of the SALU_SCAN_CUT_FLOP-th scan flop in the netlist is tied low. The target passes
-# only when the test ends on its count of mismatches.
+# The scan input of the SALU_SCAN_CUT_FLOP-th scan flop in the netlist, spare flops not counted, is tied
+# low. The target passes only when the test ends on its count of mismatches.
 SALU_SCAN_CUT_FLOP ?= 1000
 salu_scan_cut = $(salu_scan)/cut
 
 .PHONY: salu-scan-shift-cut
 salu-scan-shift-cut: salu-scan-order $(salu_scan)/cells.v
 	@mkdir -p $(salu_scan_cut)
-	awk -v target=$(SALU_SCAN_CUT_FLOP) '/^ SDFH/ {flop++; name = $$2} \
+	awk -v target=$(SALU_SCAN_CUT_FLOP) '/^ SDFH/ && $$2 !~ /^spare_c[0-9][0-9]_flop_/ {flop++; name = $$2} \
 	  !done && flop == target && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") {print "Cut: scan input of " name " tied low"; done = 1} \
 	  {print > "$(salu_scan_cut)/salu.v"}' $(SALU_SCAN_NETLIST)
 	@! cmp -s $(SALU_SCAN_NETLIST) $(salu_scan_cut)/salu.v || { echo "No scan link cut"; exit 1; }
