@@ -5,7 +5,7 @@ Usage: cell_kinds.py DEF [DEF ...]
 
 Counts the placed cells of each DEF, fillers and decaps left out, by the names that the flow's steps
 give them: hold buffers, buffers of the design and timing repairs and of the ports, the clock tree,
-the scan-enable tree, taps and tie cells, macros and the design's own logic.
+the scan-enable tree, spare cells, taps and tie cells, macros and the design's own logic.
 """
 import collections
 import re
@@ -16,6 +16,7 @@ KINDS = [
     ("repair buffers", lambda name, master: re.match(r"(rebuffer|load_slew|max_length|max_cap|split|wire|input|output)\d", name)),
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|clknet|clock_)", name) or name.endswith(("_clock_tap", "_clock_driver", "_clock_delay"))),
     ("scan-enable tree", lambda name, master: name.startswith("scan_en")),
+    ("spare cells", lambda name, master: re.match(r"spare_c\d\d_[a-z0-9]+_\d+$", name)),
     ("taps and ties", lambda name, master: master.startswith(("TAPCELL", "TIE"))),
     ("macros and partitions", lambda name, master: master.startswith(("fake", "salu_unit"))),
     ("own logic", lambda name, master: True),
