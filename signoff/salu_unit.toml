@@ -116,6 +116,14 @@ needs = ["build/salu_unit/placed/salu_unit.def"]
 release = true
 
 [[fault]]
+name = "floorplan_check_spare_untied"
+build = "python3 tests/cases/untie_spare_flop.py build/salu_unit/placed/salu_unit.def spare_c05_flop_0 SE"
+command = "make unit-check-floorplan UNIT_CHECK_PLACED_DEF=build/salu_unit/placed/salu_unit.def"
+says = "not tied low spare_c05_flop_0/SE"
+needs = ["build/salu_unit/placed/salu_unit.def"]
+release = true
+
+[[fault]]
 name = "final_check_slvt"
 build = "python3 tests/cases/swap_to_slvt.py build/salu_unit/final/salu_unit.def"
 command = "make unit-final-check UNIT_CHECK_DEF=build/salu_unit/final/salu_unit.def"
