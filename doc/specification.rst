@@ -786,6 +786,118 @@ so each partition also pads its own port paths to its -50 ps minimum delays
 parasitics at SS and FF is the check that both hold.
 
 
+Spare cells
+===========
+
+Spare cells let a fix after tape-out be made in metal only. Both levels add
+them after global placement, once the scan chains are stitched, in clusters
+on a square grid over the standard-cell area. The stock flow's resize and
+detailed placement then legalize them with the rest. Every cluster holds the
+same cells, all RVT at the smallest drive:
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv``
+     - ``INVx1``
+     - 4
+     - two for logic, one for each flop's hold mux
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - logic
+   * - ``aoi21``, ``oai21``, ``xor2``
+     - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - logic
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 2
+     - one for each flop's hold mux
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - registers
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - holds every input of the cluster low
+
+Each instance is named ``spare_c<NN>_<kind>_<i>``, with the cluster number
+counted row by row from the south-west and the index counted within the kind,
+and the tie net of a cluster is ``spare_c<NN>_low``. Every input, the flops'
+D, SI and SE included, is tied low and every output is open. The gates, the
+tie cell and its net are ``dont_touch``. Every spare flop's clock is
+free-running, so a spare flop that extends a gated register must hold its
+value through its own AOI22 and inverter, wired as a recirculating mux.
+
+Placement
+---------
+
+The grid is centred on the core, with as many columns and rows as the pitch
+needs to span it. A cluster reaches every logic cell within the pitch over
+the square root of two, so a pitch of 20 um reaches 14.1 um against the aim
+of 15 um. A grid point that falls on a macro, a partition, their halos or a
+hard placement blockage is moved to the nearest free place, and it is kept
+only where it reaches logic that no other cluster reaches. A point with no
+logic within 15 um is dropped. A logic cell that is still out of reach gets a
+cluster beside it. Soft blockages, which keep only global placement out,
+may hold clusters.
+
+.. list-table:: Spare cells of release 2.1
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``salu_unit``
+     - ``salu``
+   * - grid pitch and first point
+     - 20 um from (8.367, 6.865) um
+     - 20 um from (9.340, 9.670) um
+   * - clusters
+     - 8 (4 points dropped)
+     - 35 (15 moved, 37 dropped)
+   * - cells and area
+     - 128 cells, 15.98 um2
+     - 560 cells, 69.91 um2
+   * - share of the routed standard-cell area
+     - 1.27%
+     - 1.83%
+   * - spare flops
+     - 16 on ``clk``
+     - 50 on ``clk``, 20 on ``pclk``
+   * - farthest logic cell at insertion
+     - 14.34 um
+     - 14.36 um
+
+In the partition the strips between the register arrays' halos and their
+pair channels hold no cluster, and the channels are kept free. The hold and
+repair buffers that the flow puts in those strips lie up to 21.7 um from the
+nearest cluster.
+
+Clocks and scan
+---------------
+
+A cluster within 15 um of a ``pclk`` register takes ``pclk`` flops, and any
+other cluster ``clk`` flops. Each spare flop's clock pin is joined to the
+root net of its clock before the tree is built, so the tree builder makes it
+a sink of that tree. At the top the ``clk`` spare flops stand behind the
+delay cell on the register tree, with the top's registers. The taps of the
+partitions and the action RAMs, the balance of the gated branches and the
+register-array leads aim at the functional registers alone.
+
+Spare flops stay out of the scan chains. The floorplan check, both scan
+orders and the scan shift tests count them apart, and the floorplan check
+fails a spare flop whose D, SI or SE is not tied low. The final check leaves
+spare cells out of the hold-buffer and SLVT shares and reports them on a line
+of their own.
+
+
 Power
 =====
 
