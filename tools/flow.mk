@@ -189,4 +189,4 @@ unit-early-signoff: $(UNIT_PLACED_DEF)
 
 # Everything that CI runs on the partition
 .PHONY: unit-ci
-unit-ci: unit-place unit-check-floorplan unit-equivalence
+unit-ci: unit-place unit-check-floorplan unit-spare-placed unit-equivalence

@@ -268,3 +268,20 @@ salu-final-check:
 	  CHECK_PARTITION=salu_unit CHECK_HOLD_LIMIT=$(SALU_HOLD_LIMIT) CHECK_SLVT_LIMIT=$(SALU_SLVT_LIMIT) \
 	  CHECK_CHANNEL_LIMIT=$(SALU_CHANNEL_LIMIT) CHECK_PIN_PLAN=$(SALU_CHECK_PIN_PLAN) FLOW_HOME=$(FLOW_HOME) \
 	  $(SALU_PIN) openroad -exit -no_init -no_splash $(SALU_ROOT)/flow/check_final.tcl
+
+# Spare-cell report and check of the top
+# Clusters near the APB side carry pclk flops, the others clk flops. Each input can be named on the
+# command line.
+SPARE_REACH ?= 15
+SPARE_DOMAIN_REACH ?= 15
+SALU_SPARE_DEF ?= $(salu_final)/salu.def
+SALU_SPARE_UNIT_LEF ?= $(unit_views)/salu_unit.lef
+salu_spares = $(SALU_BUILD)/spares
+
+.PHONY: salu-spare-report
+salu-spare-report:
+	@mkdir -p $(salu_spares)
+	SPARE_DEF=$(SALU_SPARE_DEF) SPARE_REPORT=$(salu_spares)/salu.rpt SPARE_CLOCKS="clk pclk" \
+	  SPARE_REACH=$(SPARE_REACH) SPARE_DOMAIN_REACH=$(SPARE_DOMAIN_REACH) \
+	  SPARE_LEFS="$(salu_platform)/lef/fakeram_256x64.lef $(SALU_SPARE_UNIT_LEF)" FLOW_HOME=$(FLOW_HOME) \
+	  $(SALU_PIN) openroad -exit -no_init -no_splash $(SALU_ROOT)/flow/spare_report.tcl

@@ -207,3 +207,21 @@ unit-final-check: $(UNIT_CHECK_DEF)
 	CHECK_DEF=$(UNIT_CHECK_DEF) CHECK_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	  CHECK_HOLD_LIMIT=$(UNIT_HOLD_LIMIT) CHECK_SLVT_LIMIT=$(UNIT_SLVT_LIMIT) CHECK_PIN_PLAN=$(UNIT_CHECK_PIN_PLAN) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_final.tcl
+
+# Spare-cell report and check of the partition
+# The final layout is checked by default, and UNIT_SPARE_DEF names another DEF. CI checks the placed
+# layout with unit-spare-placed. Each writes its table into build/salu_unit/checks/spares.
+SPARE_REACH ?= 15
+SPARE_DOMAIN_REACH ?= 15
+UNIT_SPARE_DEF ?= $(UNIT_FINAL_DEF)
+UNIT_SPARES := $(UNIT_CHECKS)/spares
+unit_spare_report = mkdir -p $(UNIT_SPARES) && SPARE_DEF=$(1) SPARE_REPORT=$(UNIT_SPARES)/$(2) SPARE_CLOCKS=clk \
+  SPARE_REACH=$(SPARE_REACH) SPARE_DOMAIN_REACH=$(SPARE_DOMAIN_REACH) SPARE_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash flow/spare_report.tcl
+
+.PHONY: unit-spare-report unit-spare-placed
+unit-spare-report: $(UNIT_SPARE_DEF)
+	$(call unit_spare_report,$(UNIT_SPARE_DEF),salu_unit.rpt)
+
+unit-spare-placed: $(UNIT_PLACED_DEF)
+	$(call unit_spare_report,$(UNIT_PLACED_DEF),salu_unit_placed.rpt)
