@@ -86,9 +86,9 @@ test: function unit-ci early
 # The partition comes first: the top is built on its views and its sign-off reads the partition's run.
 # Every step runs even when an earlier check fails, and the failing steps are listed at the end. The
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
-SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-clock-report unit-clock-slew unit-scan-shift xprop monitors \
-  commit-sweep salu-backend salu-final-check salu-flat-timing salu-clock-report salu-clock-slew salu-scan-shift \
-  salu-signoff salu-ir-estimate
+SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-spare-report unit-clock-report unit-clock-slew unit-scan-shift \
+  xprop monitors commit-sweep salu-backend salu-final-check salu-spare-report salu-flat-timing salu-clock-report \
+  salu-clock-slew salu-scan-shift salu-signoff salu-ir-estimate
 SIGNOFF_TOP_CPUS ?= 0-7
 
 .PHONY: signoff
