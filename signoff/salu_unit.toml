@@ -132,6 +132,14 @@ needs = ["build/salu_unit/final/salu_unit.def"]
 release = true
 
 [[fault]]
+name = "spare_report_cluster_removed"
+build = "python3 tests/cases/remove_spare_cluster.py build/salu_unit/final/salu_unit.def"
+command = "make unit-spare-report UNIT_SPARE_DEF=build/salu_unit/final/salu_unit.def"
+says = "Spare check: reach FAIL"
+needs = ["build/salu_unit/final/salu_unit.def"]
+release = true
+
+[[fault]]
 name = "clock_report_loaded_root"
 build = "python3 tests/cases/load_clock_net.py build/salu_unit/flow/results/asap7/salu_unit/eco/6_final.spef clknet_0_clk 1.5"
 command = "make unit-clock-report-only"
