@@ -971,6 +971,145 @@ column, within 0.02 mV of each other on VSS. Its M8 and M9 mesh and its
 stacks are unchanged.
 
 
+Spare cells
+===========
+
+Spare cells let you make a metal-only change after tape-out. Both levels
+hold them in small clusters on a regular grid over the standard-cell area,
+placed after global placement. They serve no function until an ECO connects
+them, and they are not added for size.
+
+Each cluster holds the cells below. Every spare flop's clock is
+free-running, so a spare flop that extends a gated register must hold its
+value through a recirculating mux. The cluster therefore holds one AOI22 and
+one inverter for each of its two flops.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - Kind
+     - Cells
+     - Count
+     - Use
+   * - ``inv``
+     - ``INV``
+     - 4
+     - inversions, two of them in the flops' recirculating muxes
+   * - ``nand2``
+     - ``NAND2``
+     - 2
+     - small logic fixes
+   * - ``nor2``
+     - ``NOR2``
+     - 2
+     - small logic fixes
+   * - ``aoi21``
+     - ``AOI21``
+     - 1
+     - small logic fixes
+   * - ``oai21``
+     - ``OAI21``
+     - 1
+     - small logic fixes
+   * - ``xor2``
+     - ``XOR2``
+     - 1
+     - a compare or parity bit
+   * - ``aoi22``
+     - ``AOI22``
+     - 2
+     - one recirculating mux for each spare flop
+   * - ``flop``
+     - ``SDFH``
+     - 2
+     - one more register bit each
+   * - ``tie``
+     - ``TIELO``
+     - 1
+     - ties every input of the cluster low
+
+Every spare instance is named ``spare_c<NN>_<kind>_<i>``, where ``NN`` is
+the two-digit cluster number and ``i`` counts from 0 within the kind and
+the cluster. The tie net of a cluster is ``spare_c<NN>_low``. Every input of
+the cluster's cells except the flops' clock pins is on that net, and every
+output but the tie cell's is left open. The logic gates are ``dont_touch``.
+The spare flops stay out of the scan chains, because their scan inputs and
+scan enables are tied low with their data inputs.
+
+Each spare flop's clock pin is a sink of the clock tree of its domain and is
+built with that tree, with no clock gate between the pin and the clock
+port. A metal-only change can then use a spare flop without touching a
+tree. The partition's spare flops are all on ``clk``. At the top, a cluster
+whose centre lies within 15 um of a functional ``pclk`` register (the APB
+slave and its half of the bridge) has ``pclk`` flops, and every other
+cluster has ``clk`` flops. A fix on the APB side of the handshake can then
+add a register without a new crossing.
+
+The grid is dense enough that every logic cell has a cluster centre within
+15 um. The distance is taken from the cell's centre to the cluster's centre,
+which is the mean of the centres of its cells. Logic cells are the standard
+cells of LEF class ``CORE`` other than the spares, so fill, decaps, taps and
+tie cells are left out.
+
+Counting
+--------
+
+The spare cells are counted and reported apart from the logic, and they take
+about 1% of the standard-cell area. Their share is given against the other
+standard cells, which are every standard cell except fill, decaps, taps and
+the spares themselves. The other figures of this specification count them as
+follows:
+
+- The hold-buffer share and the SLVT share are measured by the final layout
+  check over every standard cell of class ``CORE``, ``CORE TIEHIGH`` and
+  ``CORE TIELOW``, so the spares are in both denominators. A spare cell is
+  never a hold buffer, and a spare cell of the SLVT flavour counts as SLVT.
+- The sign-off's placed cell count and cell area leave out only fill, decaps
+  and taps, so they include the spares.
+- The sign-off's synthesized and logic cell counts, and with them the
+  partition's cell ceiling, are taken from the synthesized netlist, which
+  holds no spare cell.
+
+You get each level's figures from its spare-cell report (``make
+unit-spare-report`` and ``make salu-spare-report``), which lists every
+cluster with its centre, its cells by kind, its flops' clock and its area,
+and fails when a rule of this section is broken. The figures of release
+2.1's final layouts are:
+
+.. list-table:: Spare cells of release 2.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``salu_unit``
+     - ``salu``
+   * - Clusters
+     - to be filled
+     - to be filled
+   * - Grid pitch, x by y
+     - to be filled
+     - to be filled
+   * - Spare cells
+     - to be filled
+     - to be filled
+   * - Spare cell area, um2
+     - to be filled
+     - to be filled
+   * - Share of the other standard-cell area
+     - to be filled
+     - to be filled
+   * - Spare flops on ``clk``
+     - to be filled
+     - to be filled
+   * - Spare flops on ``pclk``
+     - none
+     - to be filled
+   * - Farthest logic cell from a cluster centre, um
+     - to be filled
+     - to be filled
+
+
 Sizes and margins
 =================
 
