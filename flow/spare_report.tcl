@@ -291,7 +291,10 @@ if {[catch {
     check "report" 0 "cannot write $::env(SPARE_REPORT): $message"
     give_up
 }
-puts [join $lines "\n"]
+# Print the table line by line, because one long puts came out garbled past about 4 kB
+foreach line $lines {
+    puts $line
+}
 puts "Report written to $::env(SPARE_REPORT)"
 
 # Every cluster holds the whole mix
