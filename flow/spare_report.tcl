@@ -297,7 +297,7 @@ foreach line $lines {
 }
 puts "Report written to $::env(SPARE_REPORT)"
 
-# Every cluster holds the whole mix
+# Check that every cluster holds the whole mix
 set incomplete {}
 dict for {number members} $clusters {
     set indexes [dict create]
@@ -322,7 +322,7 @@ dict for {number members} $clusters {
 check "clusters complete" [expr {[llength $incomplete] == 0}] \
     "[expr {[dict size $clusters] - [llength $incomplete]}] of [dict size $clusters] clusters hold the mix ([join [lmap {kind count} $mix { list $count $kind }] {, }])[examples $incomplete]"
 
-# Inputs on the cluster's tie net, outputs open
+# Check the ties and the open outputs
 # A flop's CLK is judged by the clock check. The tie cell's output drives the tie net, which must hold
 # nothing but the cluster's own pins.
 set loose {}
@@ -372,15 +372,15 @@ check "tie nets" [expr {[llength $strangers] == 0}] \
 check "outputs open" [expr {[llength $driving] == 0}] \
     "[llength $driving] spare outputs drive a pin[examples $driving]"
 
-# Spare flops' clocks
+# Check the spare flops' clocks
 check "flop clocks" [expr {[llength $untraced] == 0}] \
     "[expr {[count_of $totals flop] - [llength $untraced]}] of [count_of $totals flop] spare flops traced to [join $clocks { or }][examples $untraced]"
 
-# Spare flops on free-running clocks
+# Check for clock gates ahead of the spare flops
 check "free-running clocks" [expr {[llength $gated] == 0}] \
     "[llength $gated] spare flops behind a clock gate[examples $gated]"
 
-# Domain of each cluster
+# Check the domain of each cluster
 # A cluster takes a later clock of SPARE_CLOCKS when its centre lies within the domain reach of a
 # functional register of that clock, and the default clock otherwise.
 set local_registers [dict create]
@@ -423,7 +423,7 @@ set rule [expr {[llength $clocks] > 1 ? "[join [lrange $clocks 1 end] { or }] wi
 check "domains" [expr {[llength $misclocked] == 0}] \
     "[expr {[llength $rows] - [llength $misclocked]}] of [llength $rows] clusters on their domain's clock ($rule)[examples $misclocked]"
 
-# Reach from every logic cell to its nearest cluster
+# Measure the reach from every logic cell to its nearest cluster
 set centres [lmap row $rows { list c[lindex $row 0] [lindex $row 1] [lindex $row 2] }]
 set worst -1.0
 set worst_cell ""
