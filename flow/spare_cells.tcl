@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+
+# Plan the cover 1 um short of the reach, for the drift of legalization and of later cells
+set cover [expr {$reach - $dbu}]
 set clocks $::env(SPARE_CLOCKS)
 
 # Cluster contents
@@ -90,10 +93,13 @@ foreach inst [$block getInsts] {
     lappend blocked [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
         [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
 }
+set macro_blocked $blocked
+set hard_blockages {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
         set box [$blockage getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend hard_blockages $blockage
     }
 }
 
@@ -143,6 +149,7 @@ set site_width [[[lindex $rows 0 0] getSite] getWidth]
 set half_width [expr {$cluster_width / 8 + $row_height}]
 set half_height [expr {3 * $row_height}]
 set free {}
+set free_open {}
 set step [expr {10 * $site_width}]
 foreach item $rows {
     lassign $item row y x0 x1
@@ -161,6 +168,17 @@ foreach item $rows {
         }
         if {$clear} {
             lappend free [list $x $y]
+        }
+        set open 1
+        foreach box $macro_blocked {
+            lassign $box bx0 by0 bx1 by1
+            if {$x + $half_width > $bx0 && $x - $half_width < $bx1 && $y + $half_height > $by0 && $y - $half_height < $by1} {
+                set open 0
+                break
+            }
+        }
+        if {$open} {
+            lappend free_open [list $x $y]
         }
     }
 }
@@ -197,16 +215,36 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     }
 }
 
-# Keep the points that serve logic
-# A point on a free place is kept where any logic cell lies within reach. A moved point is kept only
-# where it reaches logic that no kept point reaches, nearest moves first, so points moved off one
+# Sample the rows that logic may use
+# Repair and hold buffers arrive after this step, also in the channels between macros, so the clusters
+# cover every free stretch of row, not only the cells placed so far. A sample every four rows and 20
+# sites, and both ends of every row, are close enough for a 15 um reach.
+set area {}
+set sample_step [expr {20 * $site_width}]
+foreach item [lmap item $rows { if {[lindex $item 1] % (4 * $row_height) == [lindex $rows 0 1] % (4 * $row_height)} { set item } else { continue } }] {
+    lassign $item row y x0 x1
+    set xs [list [expr {$x0 + $site_width}] [expr {$x1 - $site_width}]]
+    for {set x [expr {$x0 + $sample_step / 2}]} {$x < $x1} {incr x $sample_step} {
+        lappend xs $x
+    }
+    foreach x $xs {
+        if {![spare_inside $blocked $x $y]} {
+            lappend area [list $x $y]
+        }
+    }
+}
+lappend area {*}$logic
+
+# Keep the points that serve the rows
+# A point on a free place is kept where any row sample lies within reach. A moved point is kept only
+# where it reaches samples that no kept point reaches, nearest moves first, so points moved off one
 # macro into the same channel do not pile up.
-proc spare_reached {logic x y reach} {
+proc spare_reached {points x y reach} {
     set found {}
     set index 0
-    foreach cell $logic {
-        lassign $cell cx cy
-        if {hypot($cx - $x, $cy - $y) <= $reach} {
+    foreach point $points {
+        lassign $point px py
+        if {abs($px - $x) <= $reach && abs($py - $y) <= $reach && hypot($px - $x, $py - $y) <= $reach} {
             lappend found $index
         }
         incr index
@@ -217,13 +255,11 @@ set clusters {}
 set covered [dict create]
 set moved 0
 set dropped 0
-set order [concat \
-    [lmap item $candidates { if {[lindex $item 0 0] < $step} { set item } else { continue } }] \
-    [lsort -real -index {0 0} [lmap item $candidates { if {[lindex $item 0 0] >= $step} { set item } else { continue } }]]]
+set order [lmap item $candidates { if {[lindex $item 0 0] < $step} { set item } else { incr dropped; continue } }]
 foreach item $order {
     lassign $item place grid_x grid_y
     lassign $place distance x y
-    set reached [spare_reached $logic $x $y $reach]
+    set reached [spare_reached $area $x $y $cover]
     if {$distance >= $step} {
         set reached [lmap index $reached { if {[dict exists $covered $index]} { continue } else { set index } }]
     }
@@ -240,24 +276,97 @@ foreach item $order {
     lappend clusters [list $x $y]
 }
 
-# Add a cluster beside any logic cell that is still out of reach
-set added 0
-set index 0
-foreach cell $logic {
-    if {![dict exists $covered $index]} {
-        lassign [spare_nearest $free {*}$cell] distance x y
-        if {$distance > $reach} {
-            utl::warn FLW 975 [format "No free place within reach of the logic cell at %.2f %.2f um" \
-                [expr {[lindex $cell 0] / double($dbu)}] [expr {[lindex $cell 1] / double($dbu)}]]
+# Add a cluster for the samples that are still out of reach
+# Of the free places within reach of an uncovered sample, the one that reaches the most uncovered
+# samples is taken. Where no free place is within reach, as in the narrow lanes beside the register
+# arrays' pair channels, the cluster goes into the channel's placement blockage, which is opened for it
+# below.
+proc spare_within {points x y reach} {
+    lmap point $points {
+        lassign $point px py
+        if {abs($px - $x) <= $reach && abs($py - $y) <= $reach && hypot($px - $x, $py - $y) <= $reach} {
+            set point
         } else {
+            continue
+        }
+    }
+}
+set added 0
+set opened {}
+set index 0
+foreach point $area {
+    if {![dict exists $covered $index]} {
+        set places [spare_within $free {*}$point $cover]
+        set inside_blockage 0
+        if {![llength $places]} {
+            set places [spare_within $free_open {*}$point $cover]
+            set inside_blockage 1
+        }
+        if {![llength $places]} {
+            utl::warn FLW 975 [format "No free place within reach of the row at %.2f %.2f um" \
+                [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+        } else {
+            set uncovered {}
+            set other_index 0
+            foreach other $area {
+                if {![dict exists $covered $other_index]} {
+                    lappend uncovered [list {*}$other $other_index]
+                }
+                incr other_index
+            }
+            set best ""
+            foreach place $places {
+                set count [llength [spare_within $uncovered {*}$place $cover]]
+                if {$best eq "" || $count > [lindex $best 0]} {
+                    set best [list $count {*}$place]
+                }
+            }
+            lassign $best count x y
             lappend clusters [list $x $y]
             incr added
-            foreach other [spare_reached $logic $x $y $reach] {
+            if {$inside_blockage} {
+                lappend opened [list $x $y]
+            }
+            foreach other [spare_reached $area $x $y $cover] {
                 dict set covered $other 1
             }
         }
     }
     incr index
+}
+
+# Open the blockages under clusters placed in them
+# The blockage is cut into the parts beside and around the cluster's box, grown by one row.
+foreach place $opened {
+    lassign $place x y
+    set cx0 [expr {$x - $half_width}]
+    set cx1 [expr {$x + $half_width}]
+    set cy0 [expr {$y - $half_height - $row_height}]
+    set cy1 [expr {$y + $half_height + $row_height}]
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} {
+            continue
+        }
+        set box [$blockage getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+        if {$bx1 <= $cx0 || $bx0 >= $cx1 || $by1 <= $cy0 || $by0 >= $cy1} {
+            continue
+        }
+        odb::dbBlockage_destroy $blockage
+        foreach part [list [list $bx0 $by0 $bx1 $cy0] [list $bx0 $cy1 $bx1 $by1] \
+                          [list $bx0 $cy0 $cx0 $cy1] [list $cx1 $cy0 $bx1 $cy1]] {
+            lassign $part px0 py0 px1 py1
+            set px0 [expr {max($px0, $bx0)}]
+            set py0 [expr {max($py0, $by0)}]
+            set px1 [expr {min($px1, $bx1)}]
+            set py1 [expr {min($py1, $by1)}]
+            if {$px1 > $px0 && $py1 > $py0} {
+                odb::dbBlockage_create $block $px0 $py0 $px1 $py1
+            }
+        }
+        puts [format "Spare cells: placement blockage opened at %.3f %.3f um for a cluster" \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
 }
 
 # Number the clusters row by row from the south-west
@@ -375,6 +484,14 @@ foreach cluster $clusters {
         foreach inst [lindex $lines $line] {
             spare_place $inst $rows $cell_x $cell_y
             incr cell_x [[$inst getMaster] getWidth]
+        }
+    }
+
+    # Fix a cluster in an opened blockage where it stands
+    # The opening is just the cluster's size, and legalization would push its cells out to the lanes.
+    if {[lsearch -exact $opened $cluster] >= 0} {
+        foreach inst $cells {
+            $inst setPlacementStatus FIRM
         }
     }
     incr number
