@@ -79,8 +79,8 @@ proc spare_centre {box} {
 }
 
 # Collect the places that a cluster may not cover
-# Macros and partitions count with their halos, and hard placement blockages as they are. Soft
-# blockages only keep global placement out and leave their rows to later cells, so spares may use them.
+# Macros and partitions count with their halos, and every placement blockage as it is. The soft ones
+# keep the feet of the register-array channels clear for their wires, which a cluster would crowd.
 set blocked {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -96,10 +96,12 @@ foreach inst [$block getInsts] {
 set macro_blocked $blocked
 set hard_blockages {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+    if {[$blockage getInstance] eq "NULL"} {
         set box [$blockage getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        lappend hard_blockages $blockage
+        if {![$blockage isSoft]} {
+            lappend hard_blockages $blockage
+        }
     }
 }
 
