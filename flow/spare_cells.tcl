@@ -338,11 +338,10 @@ foreach point $area {
 }
 
 # Open the blockages under clusters placed in them
-# The blockage is cut into the parts beside and around the cluster's box, grown by one row.
+# The blockage is cut across its whole width for the cluster's rows, grown by one row, so that fill
+# joins the cluster's wells to the taps in the lanes beside the channel.
 foreach place $opened {
     lassign $place x y
-    set cx0 [expr {$x - $half_width}]
-    set cx1 [expr {$x + $half_width}]
     set cy0 [expr {$y - $half_height - $row_height}]
     set cy1 [expr {$y + $half_height + $row_height}]
     foreach blockage [$block getBlockages] {
@@ -351,12 +350,11 @@ foreach place $opened {
         }
         set box [$blockage getBBox]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
-        if {$bx1 <= $cx0 || $bx0 >= $cx1 || $by1 <= $cy0 || $by0 >= $cy1} {
+        if {$bx1 <= $x || $bx0 >= $x || $by1 <= $cy0 || $by0 >= $cy1} {
             continue
         }
         odb::dbBlockage_destroy $blockage
-        foreach part [list [list $bx0 $by0 $bx1 $cy0] [list $bx0 $cy1 $bx1 $by1] \
-                          [list $bx0 $cy0 $cx0 $cy1] [list $cx1 $cy0 $bx1 $cy1]] {
+        foreach part [list [list $bx0 $by0 $bx1 $cy0] [list $bx0 $cy1 $bx1 $by1]] {
             lassign $part px0 py0 px1 py1
             set px0 [expr {max($px0, $bx0)}]
             set py0 [expr {max($py0, $by0)}]
