@@ -80,7 +80,9 @@ proc spare_centre {box} {
 
 # Collect the places that a cluster may not cover
 # Macros and partitions count with their halos, and every placement blockage as it is. The soft ones
-# keep the feet of the register-array channels clear for their wires, which a cluster would crowd.
+# keep the feet of the register-array channels clear for their wires, which a cluster would crowd, and
+# global placement out of the top's channels. Later cells may still use their rows, so the rows are
+# sampled there, and only rows under macros and hard blockages are closed to cells.
 set blocked {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -94,13 +96,13 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
 }
 set macro_blocked $blocked
-set hard_blockages {}
+set closed $blocked
 foreach blockage [$block getBlockages] {
     if {[$blockage getInstance] eq "NULL"} {
         set box [$blockage getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         if {![$blockage isSoft]} {
-            lappend hard_blockages $blockage
+            lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
 }
@@ -221,7 +223,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 # Repair and hold buffers arrive after this step, also in the channels between macros, so the clusters
 # cover every free stretch of row, not only the cells placed so far. A sample every four rows and 20
 # sites, and both ends of every row, are close enough for a 15 um reach.
-set area {}
+set samples {}
 set sample_step [expr {20 * $site_width}]
 foreach item [lmap item $rows { if {[lindex $item 1] % (4 * $row_height) == [lindex $rows 0 1] % (4 * $row_height)} { set item } else { continue } }] {
     lassign $item row y x0 x1
@@ -230,12 +232,12 @@ foreach item [lmap item $rows { if {[lindex $item 1] % (4 * $row_height) == [lin
         lappend xs $x
     }
     foreach x $xs {
-        if {![spare_inside $blocked $x $y]} {
-            lappend area [list $x $y]
+        if {![spare_inside $closed $x $y]} {
+            lappend samples [list $x $y]
         }
     }
 }
-lappend area {*}$logic
+lappend samples {*}$logic
 
 # Keep the points that serve the rows
 # A point on a free place is kept where any row sample lies within reach. A moved point is kept only
@@ -261,7 +263,7 @@ set order [lmap item $candidates { if {[lindex $item 0 0] < $step} { set item } 
 foreach item $order {
     lassign $item place grid_x grid_y
     lassign $place distance x y
-    set reached [spare_reached $area $x $y $cover]
+    set reached [spare_reached $samples $x $y $cover]
     if {$distance >= $step} {
         set reached [lmap index $reached { if {[dict exists $covered $index]} { continue } else { set index } }]
     }
@@ -280,9 +282,9 @@ foreach item $order {
 
 # Add a cluster for the samples that are still out of reach
 # Of the free places within reach of an uncovered sample, the one that reaches the most uncovered
-# samples is taken. Where no free place is within reach, as in the narrow lanes beside the register
-# arrays' pair channels, the cluster goes into the channel's placement blockage, which is opened for it
-# below.
+# samples is taken. Where no free place is within reach, the cluster may stand in a placement
+# blockage: in the top's soft-blocked row channel, or in a register-array pair channel of the
+# partition, whose hard blockage is opened for it below.
 proc spare_within {points x y reach} {
     lmap point $points {
         lassign $point px py
@@ -296,7 +298,7 @@ proc spare_within {points x y reach} {
 set added 0
 set opened {}
 set index 0
-foreach point $area {
+foreach point $samples {
     if {![dict exists $covered $index]} {
         set places [spare_within $free {*}$point $cover]
         set inside_blockage 0
@@ -310,7 +312,7 @@ foreach point $area {
         } else {
             set uncovered {}
             set other_index 0
-            foreach other $area {
+            foreach other $samples {
                 if {![dict exists $covered $other_index]} {
                     lappend uncovered [list {*}$other $other_index]
                 }
@@ -329,7 +331,7 @@ foreach point $area {
             if {$inside_blockage} {
                 lappend opened [list $x $y]
             }
-            foreach other [spare_reached $area $x $y $cover] {
+            foreach other [spare_reached $samples $x $y $cover] {
                 dict set covered $other 1
             }
         }
@@ -337,9 +339,10 @@ foreach point $area {
     incr index
 }
 
-# Open the blockages under clusters placed in them
+# Open the hard blockages under clusters placed in them
 # The blockage is cut across its whole width for the cluster's rows, grown by one row, so that fill
 # joins the cluster's wells to the taps in the lanes beside the channel.
+set fixed {}
 foreach place $opened {
     lassign $place x y
     set cy0 [expr {$y - $half_height - $row_height}]
@@ -364,6 +367,7 @@ foreach place $opened {
                 odb::dbBlockage_create $block $px0 $py0 $px1 $py1
             }
         }
+        lappend fixed $place
         puts [format "Spare cells: placement blockage opened at %.3f %.3f um for a cluster" \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
@@ -489,7 +493,7 @@ foreach cluster $clusters {
 
     # Fix a cluster in an opened blockage where it stands
     # The opening is just the cluster's size, and legalization would push its cells out to the lanes.
-    if {[lsearch -exact $opened $cluster] >= 0} {
+    if {[lsearch -exact $fixed $cluster] >= 0} {
         foreach inst $cells {
             $inst setPlacementStatus FIRM
         }
@@ -520,6 +524,14 @@ puts [format "Spare cells: %d cells of flavour %s, %.2f um2, %.2f%% of %.1f um2 
     [expr {[llength $clusters] * $cells_per_cluster}] $::env(SPARE_FLAVOUR) [expr {$area / double($dbu) / $dbu}] \
     [expr {100.0 * $area / $cell_area}] [expr {$cell_area / double($dbu) / $dbu}]]
 puts "Spare cells: flops by clock [join [lmap clock $clocks { format "%s %d" $clock [expr {[dict exists $per_clock $clock] ? [dict get $per_clock $clock] : 0}] }] {, }]"
+set farthest_row 0.0
+foreach point $samples {
+    lassign $point px py
+    lassign [spare_nearest $clusters $px $py] distance
+    set farthest_row [expr {max($farthest_row, $distance)}]
+}
+puts [format "Spare cells: %d row samples, the farthest %.2f um from a cluster's centre" \
+    [llength $samples] [expr {$farthest_row / $dbu}]]
 puts [format "Spare cells: %d logic cells, the farthest %.2f um from a cluster's centre, reach %.1f um; %d fixed or misplaced cells left out" \
     [llength $logic] [expr {$farthest / $dbu}] [expr {$reach / double($dbu)}] $outside]
 if {$farthest > $reach} {
