@@ -4,19 +4,19 @@ salu,bench_latency_cycles,8
 salu,bench_updates_per_kcycle,4000
 salu,bench_workload_end_ns,9495
 salu,bench_workload_start_ns,7095
-salu,cell_area_um2,3705.49
+salu,cell_area_um2,3821.39
 salu,core_area_um2,27715.4
 salu,die_area_um2,28484.1
 salu,excepted_endpoints,344
 salu,exceptions,28
-salu,hold_slack_ns,0.01005
+salu,hold_slack_ns,0.010888
 salu,max_delays_ns,0.8
 salu,period_ns,0.8
-salu,power_mw,170.864
-salu,setup_slack_ns,0.062633
+salu,power_mw,172.004
+salu,setup_slack_ns,0.057922
 salu,synth_cells,15620
 salu,timed_endpoints,25066
-salu,wire_length_um,244857
+salu,wire_length_um,246858
 salu_eco,bench_cycles,11511
 salu_eco,bench_latency_cycles,8
 salu_eco,bench_updates_per_kcycle,4000
@@ -40,18 +40,18 @@ salu_unit,bench_latency_cycles,8
 salu_unit,bench_updates_per_kcycle,4000
 salu_unit,bench_workload_end_ns,9495
 salu_unit,bench_workload_start_ns,7095
-salu_unit,cell_area_um2,1262.1
+salu_unit,cell_area_um2,1273.74
 salu_unit,core_area_um2,3845.78
 salu_unit,die_area_um2,4122.92
 salu_unit,excepted_endpoints,0
 salu_unit,exceptions,2
-salu_unit,hold_slack_ns,0.010641
+salu_unit,hold_slack_ns,0.009327
 salu_unit,period_ns,0.8
-salu_unit,power_mw,37.5945
-salu_unit,setup_slack_ns,0.032578
+salu_unit,power_mw,37.8575
+salu_unit,setup_slack_ns,0.047827
 salu_unit,synth_cells,6099
 salu_unit,timed_endpoints,7070
-salu_unit,wire_length_um,71030
+salu_unit,wire_length_um,67946.8
 salu_unit_eco,bench_cycles,11511
 salu_unit_eco,bench_latency_cycles,8
 salu_unit_eco,bench_updates_per_kcycle,4000
