@@ -393,7 +393,10 @@ spare cells, and the plan was fixed for each.
        each domain.
      - the spare-cell report of each level, the clock-slew check and the
        crossings check on release 2.1's layouts
-     - not run yet
+     - passed (run 046): 28 ``pclk`` spare flops in the 14 clusters
+       beside the APB slave and 60 on ``clk`` at the top, 28 on ``clk``
+       in the partition, every cluster on its domain's clock, clock slew
+       63.1 ps at worst, crossings passed at both levels
    * - T2
      - Every spare flop's clock is free-running. A spare flop that extends
        a gated register, as ECO 1 extended the decoded instruction by up
@@ -406,4 +409,5 @@ spare cells, and the plan was fixed for each.
        and a spare flop that extends a gated register holds its value
        through that mux.
      - the spare-cell report of each level
-     - not run yet
+     - passed (run 046): every cluster of both levels holds two AOI22
+       and four inverters with its two flops

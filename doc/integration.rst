@@ -9,21 +9,92 @@ supply mesh on M8 and M9, two action RAMs and four copies of the hardened
 partition ``salu_unit``. What the stage does at its ports is given in
 *Surat-SALU interface*, and how it works in *Surat-SALU specification*.
 
-These notes describe release 2.0, the 1.25 GHz grade, with the core clock at
-800 ps. Its function, ports, registers, address map, latency and throughput
-are those of release 1.2. Release 2.0 is the commit and build that the
-README names. Every figure that depends on the layout comes from that build,
-run 043, unless it names another run. Power and IR drop are estimates, for
-the reasons given under "Power".
+These notes describe release 2.1, the tape-out base of the 1.25 GHz grade,
+with the core clock at 800 ps. It is release 2.0 with a frozen pin plan and
+spare cells at both levels. Its function, ports, registers, address map,
+latency, throughput, constraints, clocks, port budgets and outlines are
+release 2.0's, and the RTL did not change. Release 2.1 is the commit and build
+that the README names, and every figure that depends on the layout comes
+from that build, run 046, unless it names another run. Power and IR drop are
+estimates, for the reasons given under "Power". Its routed databases are the
+base of later metal-only changes.
 
-Release 1.2, at 1,000 ps (commit c30aab3), stays available. ``make
-release-1.2`` checks its commit out into ``build/release-1.2`` and runs its
-own ``make signoff`` there (about an hour and a half). Its ``make
-eco-handoff`` then writes its views in that tree.
+Release 2.0 (commit a534001) and release 1.2 at 1,000 ps (commit c30aab3)
+stay available. ``make release-2.0`` and ``make release-1.2`` check their
+commit out into the build folder and run its own ``make signoff`` there
+(about an hour and an hour and a half).
 
 
-Changes against release 1.2
+Changes against release 2.0
 ===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - pin positions
+     - placed by the pin placer within regions, in no set order
+     - placed by script at the frozen plan of the specification
+       ("Partition pin plan" and "Pin plan of the top")
+   * - stage signal pins moved
+     -
+     - 799 of 801, all on their release 2.0 edge and layer
+   * - partition signal pins moved
+     -
+     - 312 of 326, all on their release 2.0 edge and layer
+   * - spare cells
+     - none
+     - 14 clusters of 16 cells in each partition and 44 at the top, 1,600
+       in the stage (specification, "Spare cells")
+   * - output registers of the stage
+     - placed by the placer in the east band
+     - on the east edge beside their pins
+   * - rows under the partition's register-array channels
+     - open to cells
+     - eight rows under each channel kept free by a soft blockage
+   * - outline, pin names, layers, edges, ``clk`` pin, M9 straps
+     -
+     - the same
+   * - function, constraints, budgets, clocks, RTL
+     -
+     - the same
+
+The pin plan is frozen from release 2.1 on. A later release keeps every
+pin's name, layer, shape and position, and a release that has to move a pin
+lists every moved pin in its integration notes.
+
+Is it a drop-in replacement?
+----------------------------
+
+For release 2.0, not pin for pin, and this is the last release that moves
+pins. The outline, the pin names, directions, layers and edges, the ``clk``
+pin and the M9 supply straps are release 2.0's, so the stage takes the same
+place in the chip floorplan and the same bumps. But 799 of the stage's 801
+signal pins moved along their edges into bit order. Only ``clk`` and
+``hdr_data[0]`` kept their exact positions. The header, match and APB groups
+and the results of the east column kept their spans within 1.8 um, so the
+routes of the neighbours keep their shape and only their order along the
+edge changes. The results of the west column moved from the two ends of the
+east edge to beside the east column's results, and the scan pins moved from
+two clusters to one group west of ``clk``.
+
+``make footprint-2.0`` compares both levels' pins with a build of release
+2.0 and writes every moved pin with its old and new position. The tables of
+run 046 against run 043 are committed as ``doc/pins/salu_moves_2.0.csv`` and
+``doc/pins/salu_unit_moves_2.0.csv``. Route the abutting crossbar, the match
+tables and the result consumers again from release 2.1's LEF abstract.
+
+The partition is internal to the stage, but its abstract is handed off too.
+It keeps its outline, its pin names, layers and edges and its ``clk`` pin.
+312 of its 326 signal pins moved within their release 2.0 spans, and
+``res_valid`` and ``res_pred`` moved below the result data.
+
+
+Release 2.0 against release 1.2
+===============================
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +147,8 @@ Changes against release 1.2
 (2.5 ns), the uncertainties (27 ps setup, 8 ps hold) and the drive and load
 assumptions are unchanged.
 
-Is it a drop-in replacement?
-----------------------------
+Release 2.0 as a replacement of release 1.2
+-------------------------------------------
 
 Not pin for pin. The stage keeps release 1.2's outline, its 803 pins with
 the same names, directions, layers and edges, its ``clk`` pin position and
@@ -189,7 +260,7 @@ driver into every arc.
 The manifest ``build/handoff/MANIFEST`` lists each view with its corner or
 mode, the run and the commit it comes from, and whether the working tree had
 changes. Take views only from a manifest that names a clean commit. The
-release 2.0 views of run 043 name the release commit as clean.
+release 2.1 views of run 046 name the release commit 63f42f8 as clean.
 
 The kit's memories have no layout, so the assembled GDS holds the two
 ``fakeram_256x64`` and sixteen ``fakeregfile_128x64`` instances as empty
@@ -199,68 +270,72 @@ that the chip uses.
 For chip timing you can use the stage's Liberty, or time the hierarchical
 netlist flat with the SPEF of both levels (the partition's read under each
 of ``u_unit0`` to ``u_unit3``). The project's flat timing takes the second
-way. In run 043 it met setup at SS with +31.7 ps and hold at FF with
-+10.3 ps, in both modes. The stage's Liberty agrees with that flat timing
-within 0.6 ps at SS and FF at every header, match, APB and result port.
+way. In run 046 it met setup at SS with +41.0 ps and hold at FF with
++9.5 ps, in both modes. The stage's Liberty agrees with that flat timing
+within 0.5 ps at SS and FF at every header, match, APB and result port
+(run 046).
 
 .. list-table:: Port timing of the stage's Liberty, worst port of each group, in ps from the ``clk`` or ``pclk`` pin
    :header-rows: 1
    :widths: 30 17 17 18 18
 
    * - Figure
-     - 1.2 at SS
      - 2.0 at SS
-     - 1.2 at FF
+     - 2.1 at SS
      - 2.0 at FF
+     - 2.1 at FF
    * - ``hdr_*`` setup
-     - -1.2
      - -22.1
-     - -36.9
+     - -28.8
      - -43.5
+     - -53.6
    * - ``hdr_*`` hold
-     - 161.9
      - 173.1
-     - 118.0
+     - 185.8
      - 123.0
+     - 130.7
    * - ``match_*`` setup
-     - -14.5
      - -22.5
-     - -42.9
+     - -38.9
      - -48.1
+     - -56.6
    * - ``match_*`` hold
-     - 164.0
      - 177.9
-     - 112.3
+     - 184.7
      - 121.4
+     - 126.9
    * - ``res_*`` clock to output, late
-     - 519.2
      - 518.9
-     - 273.3
+     - 509.5
      - 275.5
+     - 274.5
    * - ``res_*`` clock to output, early
-     - 398.7
      - 387.4
-     - 221.5
+     - 397.3
      - 217.7
+     - 224.2
    * - ``apb_*`` setup
-     - 431.2
      - 529.4
-     - 200.0
+     - 479.5
      - 248.9
+     - 223.9
    * - ``apb_*`` hold
-     - -3.1
      - 9.7
-     - 5.7
+     - 23.7
      - 15.7
+     - 23.1
    * - ``apb_*`` clock to output, late
-     - 302.8
      - 425.4
-     - 143.3
+     - 529.1
      - 200.9
+     - 241.1
 
 A negative setup means the input may arrive after the clock edge at the pin,
-because the stage's tree delays its registers' clock. Release 1.2's figures
-come from run 026, on the top layout that release 1.2 kept.
+because the stage's tree delays its registers' clock. Release 2.0's figures
+come from run 043. The ``pclk`` tree is 17 ps later than in release 2.0, and
+the APB pins now spread at 13 tracks over 55 um of the south edge, so the APB
+outputs leave up to 104 ps later. The APB budgets of 2.5 ns leave room for
+that.
 
 
 Outline and pins
@@ -270,12 +345,13 @@ The stage is 238.68 x 119.34 um (28,484.07 um2), with its core 1.08 um inside
 each edge. Each partition is 76.734 x 53.73 um. The partitions form a 2 x 2
 grid between a west band of 61.56 um and an east band of 13.46 um, with a
 column channel of 8.03 um and a row channel of 9.67 um. The stage places
-55,745 cells, 21,025 at the top and 8,680 in each partition (run 043). The
+56,769 cells, 22,121 at the top and 8,662 in each partition, spare cells
+included (run 046). The
 west band holds the header registers, the crossbars and hashes, the action
 RAMs at its north end and the APB slave at its south end. The east band
 holds the output registers.
 
-.. list-table:: Macros of the stage (run 043)
+.. list-table:: Macros of the stage (run 046, as in release 2.0)
    :header-rows: 1
    :widths: 36 22 24 18
 
@@ -315,60 +391,52 @@ Signal pins are 0.084 x 0.024 um on M4 on the west and east edges and
 signal pins, 513 on the west edge, 29 on the north, 136 on the east and 123 on
 the south.
 
-.. list-table:: Pins of ``salu`` by group (run 043)
+The groups, their order, first pin, pitch and span are given by the
+specification's pin plan of the top. In short:
+
+.. list-table:: Pins of ``salu`` by group
    :header-rows: 1
-   :widths: 30 8 9 8 45
+   :widths: 34 8 9 8 41
 
    * - Ports
      - Pins
      - Edge
      - Layer
-     - Position (um)
-   * - ``hdr_valid``, ``hdr_data``
+     - Position (um), first to last pin centre
+   * - ``hdr_data[0]`` to ``hdr_data[511]``, then ``hdr_valid``
      - 513
      - west
      - M4
-     - y = 2.016 to 52.632
-   * - ``match_addr``, ``match_enable``, ``match_slot``
+     - y = 2.028 to 51.180, two tracks apart, below the action RAMs
+   * - ``match_addr``, then per unit ``match_enable`` and ``match_slot``
      - 29
      - north
      - M5
-     - x = 18.048 to 27.960, over the channel between the action RAMs
-   * - ``res_valid``, ``res_data``, ``res_pred``
-     - 136
+     - x = 19.116 to 28.524, seven tracks apart, over the channel between
+       the action RAMs
+   * - ``res_valid``, ``res_pred``, ``res_data`` of one unit
+     - 4 x 34
      - east
      - M4
-     - y = 3.456 to 118.200
-   * - ``apb_*``
-     - 85
+     - four tracks apart, by unit, beside that unit's output registers:
+       unit 1 y = 31.740
+       to 38.076, unit 3 38.268 to 44.604, unit 2 74.748 to 81.084,
+       unit 0 81.276 to 87.612
+   * - APB, ``pclk``, ``presetn``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 90
      - south
      - M5
-     - x = 2.016 to 55.416
-   * - ``pclk``
-     - 1
-     - south
-     - M5
-     - x = 45.312
-   * - ``presetn``, ``rst_n``
-     - 2
-     - south
-     - M5
-     - x = 49.632 and 55.776
-   * - ``test_mode``, ``scan_en``
-     - 2
-     - south
-     - M5
-     - x = 27.936 and 49.248
+     - x = 2.028 to 57.564, 13 tracks apart, under the APB slave
    * - ``scan_in``, ``scan_out``
      - 32
      - south
      - M5
-     - x = 62.016 to 138.936
+     - x = 136.380 to 139.356, two tracks apart
    * - ``clk``
      - 1
      - south
      - M5
-     - x = 143.376, under the column channel
+     - x = 143.388, under the column channel, as in release 2.0
    * - ``VSS``
      - 40
      - whole die
@@ -382,11 +450,9 @@ the south.
      - 2 um straps from y = 1.071 to 118.269, centred at x = 5.08 + 6k,
        k = 0 to 38
 
-Only ``clk`` is fixed. The pin placer puts the other pins anywhere within
-their group's region, so the order along an edge is not bit order, and a
-new layout can move any of them, as release 2.0 did. Take the positions from
-the LEF abstract of the release that you integrate, and give the abutting
-neighbour the same.
+Every signal pin stands at the position of the frozen plan, and the final
+layout check holds each one to it. Take the positions from release 2.1's LEF
+abstract or from the plan itself, and give the abutting neighbour the same.
 
 Inside, each partition has its packet and control-plane ports on M4 along its
 west edge, its results on M4 along its east edge, and ``clk``, ``rst_n``,
@@ -446,7 +512,8 @@ west edge, and its 513 outputs must land on the header pins. The stage
 registers the header at edge 1 along its west edge, so its share of the
 period is 516 ps less the setup uncertainty. The match tables sit farther
 away to the north and bring 29 signals to a narrow group between the action
-RAMs. The results leave directly from registers in the east band. There is
+RAMs. The results leave directly from registers on the east edge, each
+beside its pin. There is
 no back-pressure in either direction.
 
 
@@ -467,8 +534,8 @@ strong as that cell.
 
 The stage's tree starts at the pin, so the chip's tree must treat the pin as
 a sink with the stage's insertion delay. The port budgets count from the
-mean clock arrival at the stage's port registers. That arrival is 293.7 ps
-after the pin at SS, 215.8 ps at TT and 171.9 ps at FF (run 043). Your tree
+mean clock arrival at the stage's port registers. That arrival is 309.7 ps
+after the pin at SS, 228.9 ps at TT and 183.2 ps at FF (run 046). Your tree
 must therefore reach the ``clk`` pin earlier than the neighbours' registers
 by that much. Any arrival difference that remains between a neighbour's
 registers and the stage's port registers comes out of that port's budget
@@ -477,25 +544,25 @@ registers and the stage's port registers comes out of that port's budget
 Insertion delay and skew
 ------------------------
 
-.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 043)
+.. list-table:: Clock arrival from the ``clk`` pin in ``func`` (run 046)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Sinks
      - SS, earliest to latest
      - FF, earliest to latest
-   * - top registers (5,491)
-     - 297.2 to 331.9 ps
-     - 172.3 to 193.0 ps
-   * - partition registers, each copy (1,539)
-     - 316.5 to 335.4 ps
-     - 175.9 to 195.0 ps
+   * - top registers (5,491 and 60 spare flops)
+     - 291.2 to 353.7 ps
+     - 167.6 to 202.4 ps
+   * - partition registers, each copy (1,539 and 28 spare flops)
+     - 330.0 to 349.7 ps
+     - 186.5 to 200.5 ps
    * - action RAM clock pins (2)
-     - 264.5 to 265.7 ps
-     - 153.0 to 154.0 ps
+     - 296.5 to 300.1 ps
+     - 177.0 to 177.5 ps
    * - register-array clock pins (32 of 16 arrays)
-     - 280.2 to 291.3 ps
-     - 166.8 to 173.4 ps
+     - 277.3 to 285.1 ps
+     - 159.5 to 164.2 ps
    * - partition ``clk`` pins (4)
      - 158.2 to 160.7 ps
      - 88.7 to 89.6 ps
@@ -503,23 +570,25 @@ Insertion delay and skew
 Registers are given by their late arrival, and memory and partition clock
 pins by their late arrival too (the hand-off clock report also gives the
 early one). The limits are 600 ps of insertion delay and 100 ps of skew
-across the hierarchy. Run 043 measured an insertion of 264.5 to 335.4 ps and
-a skew of 70.9 ps at SS, and 153.0 to 195.0 ps and 42.0 ps at FF. The
-registers of both levels alone span 38.2 ps at SS. The rest is deliberate,
+across the hierarchy. Run 046 measured an insertion of 277.3 to 353.7 ps and
+a skew of 76.4 ps at SS, and 159.5 to 202.4 ps and 42.9 ps at FF. The
+registers of both levels alone, spare flops included, span 291.2 to
+353.7 ps at SS. The rest is deliberate,
 because each memory clock pin hangs on an early tap that runs ahead of the
 registers that drive it, to cover the memories' hold.
 
-In the sign-off of run 043 every ``clk`` port register of the stage lies
-within 9.2 ps of the mean arrival at SS (limit 40 ps, 5% of the period). The
-largest slew at any pin of either tree is 64.4 ps in the partition and
-64.2 ps at the top, at SS (limit 80 ps), and the largest slew at a register
-clock pin is 29.0 ps at TT (limit 60 ps).
+In the sign-off of run 046 every ``clk`` port register of the stage lies
+within 14.7 ps of the mean arrival at SS (limit 40 ps, 5% of the period). The
+largest slew at any pin of either tree is 62.8 ps in the partition and
+63.1 ps at the top, at SS (limit 80 ps), and the largest slew at a register
+clock pin is 31.7 ps at TT (limit 60 ps).
 
 APB and scan clocks
 -------------------
 
 ``pclk`` has a small tree in the south of the west band, with a mean arrival
-of 73.2 ps at SS and 43.1 ps at FF at its port registers (run 043). It needs
+of 90.5 ps at SS and 52.4 ps at FF at its port registers (run 046). Its
+28 spare flops hang on the same tree. It needs
 no phase relation to ``clk`` and no balancing against it. The two domains meet
 only in the APB bridge, through two-flop synchronizers.
 
@@ -655,7 +724,7 @@ top 2%, because the drops of the two levels add. Both analyses take the
 supplies as ideal at their feeds, so the package and the bumps are outside
 these figures.
 
-.. list-table:: Static IR drop at the workload, 800 ps (estimates, run 043)
+.. list-table:: Static IR drop at the workload, 800 ps (estimates, run 046)
    :header-rows: 1
    :widths: 24 16 20 20 20
 
@@ -667,20 +736,21 @@ these figures.
    * - partition
      - 1%
      - 0.31%
-     - 0.52%
+     - 0.51%
      - 0.91%
    * - top
      - 2%
-     - 1.23%
-     - 1.50%
+     - 1.22%
+     - 1.51%
      - 1.69%
    * - both
      - 3%
-     - 1.54%
+     - 1.53%
      - 2.02%
      - 2.60%
 
-The top's worst drops lie at the western action RAM, on both rails. The
+The top's worst drop lies at the western action RAM's clock driver on
+``VDD`` and over ``u_unit3`` on ``VSS``. The
 partition's own worst drop is at the register arrays' clock drivers in its
 north row. The sign-off draws each partition's current at the middle of
 each of its M5 supply pins. The project's grid estimate spreads it over all
@@ -690,7 +760,7 @@ share.
 Power at the workload
 ---------------------
 
-.. list-table:: Power of the sustained workload at TT, 800 ps (estimates, run 043)
+.. list-table:: Power of the sustained workload at TT, 800 ps (estimates, run 046)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -698,10 +768,10 @@ Power at the workload
      - Power
      - Release 1.2
    * - each partition
-     - 37.6 mW, of which 33.4 mW in its four register arrays
+     - 37.9 mW, of which 33.4 mW in its four register arrays
      - 30.1 mW
    * - stage
-     - 170.9 mW, about 6.0 W/mm2
+     - 172.0 mW, about 6.0 W/mm2
      - 137.4 mW
 
 The memories have typical-only views, and each 128x64 register array counts
@@ -735,7 +805,7 @@ pins select the mode.
      - The scan flops take their scan inputs, the clock gates are forced on,
        and the reset pins bypass their synchronizers.
 
-.. list-table:: Scan chains (run 043)
+.. list-table:: Scan chains (run 046)
    :header-rows: 1
    :widths: 30 40 14 16
 
@@ -760,7 +830,7 @@ pins select the mode.
      - ``pclk``
      - 85
 
-No chain holds more than 800 flops. Run 043 shifted a random pattern and its
+No chain holds more than 800 flops, and no spare flop is in a chain. Run 046 shifted a random pattern and its
 complement through both chains of the partition's final netlist and through
 all 16 chains of the stage in simulation, and each flop held the bit that
 the stitched order gives.
@@ -820,8 +890,8 @@ about the x axis, so each copy has its inputs on the west, its outputs on the
 east and its clock pin on the row channel. The -50 ps minimums cover the
 clock skew between the levels at FF, and the partition pads its port paths
 for them in its own run, so the four copies carry the same pads. Flat timing
-of all four copies in run 043 met every boundary path with +64.6 ps of setup
-at SS and +75.7 ps of hold at FF.
+of all four copies in run 046 met every boundary path with +48.7 ps of setup
+at SS and +78.6 ps of hold at FF.
 
 
 What was not checked
@@ -864,14 +934,19 @@ These checks were not made, or rest on an estimate.
 Open items
 ==========
 
-* The pin map is not frozen, and release 2.0 moved 778 of the stage's 801
-  signal pins against release 1.2. The abutting crossbar needs a fixed
-  header pin order before the chip floorplan can rely on it.
 * The chip's bump plan is not yet known to match the bump array that the
   stage assumes.
 * The own grid estimate of the top reads 1.97% against the top's 2% share,
   on assumed memory power. A chip with more current at the stage's feeds
   than the assumed bump array gives has no room there.
-* The register arrays lead their driving flops by 30 to 39 ps at SS, short
-  of the plan's 40 to 50 ps, and their remaining hold is padded (hold
-  buffers 6.3% of the partition's cell area).
+* The register arrays lead their driving flops by 50.5 to 54.6 ps at SS,
+  above the plan's 40 to 50 ps (30 to 39 ps in release 2.0). Hold buffers
+  take 5.3% of the partition's cell area.
+* The action RAMs' clock pins stand 22 to 28 ps later than their branches
+  aim, because no tree net gave a branch with sharp edges at the aim. Flat
+  timing of the RAM inputs passes with +71.7 ps of setup at SS and +21.3 ps
+  of hold at FF.
+* The partition's SLVT share is 25.6% against the 28% limit, against 15.5%
+  in release 2.0, and depends on the repairs' draw.
+* The spare cells take about 2.3% of the standard-cell area at each level,
+  about twice the plan's 1%. No metal-only change has used them yet.

@@ -786,118 +786,6 @@ so each partition also pads its own port paths to its -50 ps minimum delays
 parasitics at SS and FF is the check that both hold.
 
 
-Spare cells
-===========
-
-Spare cells let a fix after tape-out be made in metal only. Both levels add
-them after global placement, once the scan chains are stitched, in clusters
-on a square grid over the standard-cell area. The stock flow's resize and
-detailed placement then legalize them with the rest. Every cluster holds the
-same cells, all RVT at the smallest drive:
-
-.. list-table:: Cells of one cluster
-   :header-rows: 1
-   :widths: 20 30 14 36
-
-   * - Kind
-     - Cell
-     - Count
-     - Use
-   * - ``inv``
-     - ``INVx1``
-     - 4
-     - two for logic, one for each flop's hold mux
-   * - ``nand2``, ``nor2``
-     - ``NAND2x1``, ``NOR2x1``
-     - 2 each
-     - logic
-   * - ``aoi21``, ``oai21``, ``xor2``
-     - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
-     - 1 each
-     - logic
-   * - ``aoi22``
-     - ``AOI22x1``
-     - 2
-     - one for each flop's hold mux
-   * - ``flop``
-     - ``SDFHx1``
-     - 2
-     - registers
-   * - ``tie``
-     - ``TIELOx1``
-     - 1
-     - holds every input of the cluster low
-
-Each instance is named ``spare_c<NN>_<kind>_<i>``, with the cluster number
-counted row by row from the south-west and the index counted within the kind,
-and the tie net of a cluster is ``spare_c<NN>_low``. Every input, the flops'
-D, SI and SE included, is tied low and every output is open. The gates, the
-tie cell and its net are ``dont_touch``. Every spare flop's clock is
-free-running, so a spare flop that extends a gated register must hold its
-value through its own AOI22 and inverter, wired as a recirculating mux.
-
-Placement
----------
-
-The grid is centred on the core, with as many columns and rows as the pitch
-needs to span it. A cluster reaches every logic cell within the pitch over
-the square root of two, so a pitch of 20 um reaches 14.1 um against the aim
-of 15 um. A grid point that falls on a macro, a partition, their halos or a
-hard placement blockage is moved to the nearest free place, and it is kept
-only where it reaches logic that no other cluster reaches. A point with no
-logic within 15 um is dropped. A logic cell that is still out of reach gets a
-cluster beside it. Soft blockages, which keep only global placement out,
-may hold clusters.
-
-.. list-table:: Spare cells of release 2.1
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Figure
-     - ``salu_unit``
-     - ``salu``
-   * - grid pitch and first point
-     - 20 um from (8.367, 6.865) um
-     - 20 um from (9.340, 9.670) um
-   * - clusters
-     - 8 (4 points dropped)
-     - 35 (15 moved, 37 dropped)
-   * - cells and area
-     - 128 cells, 15.98 um2
-     - 560 cells, 69.91 um2
-   * - share of the routed standard-cell area
-     - 1.27%
-     - 1.83%
-   * - spare flops
-     - 16 on ``clk``
-     - 50 on ``clk``, 20 on ``pclk``
-   * - farthest logic cell at insertion
-     - 14.34 um
-     - 14.36 um
-
-In the partition the strips between the register arrays' halos and their
-pair channels hold no cluster, and the channels are kept free. The hold and
-repair buffers that the flow puts in those strips lie up to 21.7 um from the
-nearest cluster.
-
-Clocks and scan
----------------
-
-A cluster within 15 um of a ``pclk`` register takes ``pclk`` flops, and any
-other cluster ``clk`` flops. Each spare flop's clock pin is joined to the
-root net of its clock before the tree is built, so the tree builder makes it
-a sink of that tree. At the top the ``clk`` spare flops stand behind the
-delay cell on the register tree, with the top's registers. The taps of the
-partitions and the action RAMs, the balance of the gated branches and the
-register-array leads aim at the functional registers alone.
-
-Spare flops stay out of the scan chains. The floorplan check, both scan
-orders and the scan shift tests count them apart, and the floorplan check
-fails a spare flop whose D, SI or SE is not tied low. The final check leaves
-spare cells out of the hold-buffer and SLVT shares and reports them on a line
-of their own.
-
-
 Power
 =====
 
@@ -975,98 +863,122 @@ Spare cells
 ===========
 
 Spare cells let you make a metal-only change after tape-out. Both levels
-hold them in small clusters on a regular grid over the standard-cell area,
-placed after global placement. They serve no function until an ECO connects
-them, and they are not added for size.
-
-Each cluster holds the cells below. Every spare flop's clock is
-free-running, so a spare flop that extends a gated register must hold its
-value through a recirculating mux. The cluster therefore holds one AOI22 and
-one inverter for each of its two flops.
+hold them in small clusters over the standard-cell area, placed after
+global placement. They serve no function until an ECO connects them, and
+they are not added for size. Every cluster holds the same cells, all RVT at
+the smallest drive:
 
 .. list-table:: Cells of a spare cluster
    :header-rows: 1
-   :widths: 14 18 10 58
+   :widths: 14 22 10 54
 
    * - Kind
-     - Cells
+     - Cell
      - Count
      - Use
    * - ``inv``
-     - ``INV``
+     - ``INVx1``
      - 4
-     - inversions, two of them in the flops' recirculating muxes
-   * - ``nand2``
-     - ``NAND2``
-     - 2
+     - two for logic, one in each flop's recirculating mux
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
      - small logic fixes
-   * - ``nor2``
-     - ``NOR2``
-     - 2
-     - small logic fixes
-   * - ``aoi21``
-     - ``AOI21``
-     - 1
-     - small logic fixes
-   * - ``oai21``
-     - ``OAI21``
-     - 1
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
      - small logic fixes
    * - ``xor2``
-     - ``XOR2``
+     - ``XOR2x1``
      - 1
      - a compare or parity bit
    * - ``aoi22``
-     - ``AOI22``
+     - ``AOI22x1``
      - 2
      - one recirculating mux for each spare flop
    * - ``flop``
-     - ``SDFH``
+     - ``SDFHx1``
      - 2
      - one more register bit each
    * - ``tie``
-     - ``TIELO``
+     - ``TIELOx1``
      - 1
      - ties every input of the cluster low
 
+Every spare flop's clock is free-running. A spare flop that extends a gated
+register must therefore hold its value through its own AOI22 and inverter,
+wired as a recirculating mux, or it loads a new value in every cycle while
+the register holds.
+
 Every spare instance is named ``spare_c<NN>_<kind>_<i>``, where ``NN`` is
-the two-digit cluster number and ``i`` counts from 0 within the kind and
-the cluster. The tie net of a cluster is ``spare_c<NN>_low``. Every input of
-the cluster's cells except the flops' clock pins is on that net, and every
-output but the tie cell's is left open. The logic gates are ``dont_touch``.
-The spare flops stay out of the scan chains, because their scan inputs and
-scan enables are tied low with their data inputs.
+the two-digit cluster number, counted row by row from the south-west, and
+``i`` counts from 0 within the kind and the cluster. The tie net of a
+cluster is ``spare_c<NN>_low``. Every input of the cluster's cells except
+the flops' clock pins is on that net, the flops' D, SI and SE included, and
+every output but the tie cell's is open. The logic gates, the tie cell and
+the tie net are ``dont_touch``. The flops are left free, so that the tree
+builder can take them.
 
-Each spare flop's clock pin is a sink of the clock tree of its domain and is
-built with that tree, with no clock gate between the pin and the clock
-port. A metal-only change can then use a spare flop without touching a
-tree. The partition's spare flops are all on ``clk``. At the top, a cluster
-whose centre lies within 15 um of a functional ``pclk`` register (the APB
-slave and its half of the bridge) has ``pclk`` flops, and every other
-cluster has ``clk`` flops. A fix on the APB side of the handshake can then
-add a register without a new crossing.
+Placement
+---------
 
-The grid is dense enough that every logic cell has a cluster centre within
-15 um. The distance is taken from the cell's centre to the cluster's centre,
-which is the mean of the centres of its cells. Logic cells are the standard
-cells of LEF class ``CORE`` other than the spares, so fill, decaps, taps and
-tie cells are left out.
+The clusters are planned on a 20 um grid centred on the core, so that every
+logic cell has a cluster centre within 15 um. The distance is taken from
+the cell's centre to the cluster's centre, which is the mean of the centres
+of its cells. The clusters are planned 1 um short of that reach, which
+leaves room for the drift of legalization and for the cells that the tree
+and the repairs add later.
+
+- A grid point is kept where it lies on a free place, clear of macros,
+  partitions, their halos and placement blockages.
+- The rows are sampled every four rows and every 20 sites, with both ends
+  of each row, and every sample that no kept point reaches gets a cluster
+  at the free place within reach that covers the most samples still out of
+  reach.
+- In the partition, the lanes beside the register arrays' pair channels
+  hold logic and buffers that no free place reaches, because the channels
+  are closed to cells for their wires. A cluster is then put into the
+  channel's placement blockage at mid-height, the blockage is opened just
+  around it, and its cells are fixed there.
+
+The soft blockages under the channels' feet stay free of clusters.
+
+Clocks and scan
+---------------
+
+Each spare flop's clock pin is a sink of the clock tree of its domain and
+is built with that tree, with no clock gate between the pin and the clock
+port, so a metal-only change can use a spare flop without touching a tree.
+The clock pin is joined to the root net of its clock before the tree is
+built. The partition's spare flops are all on ``clk``. At the top, a
+cluster whose centre lies within 15 um of a functional ``pclk`` register
+(the APB slave and its half of the bridge) has ``pclk`` flops, and every
+other cluster has ``clk`` flops, so a fix on the APB side of the handshake
+can add a register without a new crossing. At the top the ``clk`` spare
+flops stand behind the delay cell on the register tree, with the top's own
+registers. The taps of the partitions and the action RAMs, the balance of
+the gated branches and the register-array leads aim at the functional
+registers alone.
+
+The spare flops stay out of the scan chains, with their scan inputs and
+scan enables tied low with their data inputs. The floorplan check, both
+scan orders and both scan shift tests count them apart from the chained
+flops, and the floorplan check fails a spare flop whose D, SI or SE is not
+tied low.
 
 Counting
 --------
 
-The spare cells are counted and reported apart from the logic, and they take
-about 1% of the standard-cell area. Their share is given against the other
-standard cells, which are every standard cell except fill, decaps, taps and
-the spares themselves. The other figures of this specification count them as
-follows:
+The spare cells are counted and reported apart from the logic. Their share
+is given against the other standard cells, which are every standard cell
+except fill, decaps, taps and the spares themselves. The other figures of
+this specification count them as follows:
 
 - The hold-buffer share and the SLVT share are measured by the final layout
-  check over every standard cell of class ``CORE``, ``CORE TIEHIGH`` and
-  ``CORE TIELOW``, so the spares are in both denominators. A spare cell is
-  never a hold buffer, and a spare cell of the SLVT flavour counts as SLVT.
-- The sign-off's placed cell count and cell area leave out only fill, decaps
-  and taps, so they include the spares.
+  check without the spare cells, which it reports on a line of their own.
+  No spare cell is SLVT.
+- The sign-off's placed cell count and cell area leave out only fill,
+  decaps and taps, so they include the spares.
 - The sign-off's synthesized and logic cell counts, and with them the
   partition's cell ceiling, are taken from the synthesized netlist, which
   holds no spare cell.
@@ -1077,38 +989,38 @@ cluster with its centre, its cells by kind, its flops' clock and its area,
 and fails when a rule of this section is broken. The figures of release
 2.1's final layouts are:
 
-.. list-table:: Spare cells of release 2.1
+.. list-table:: Spare cells of release 2.1 (run 046)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - ``salu_unit``
      - ``salu``
+   * - Grid and first point
+     - 20 um from (8.367, 6.865) um
+     - 20 um from (9.340, 9.670) um
    * - Clusters
-     - to be filled
-     - to be filled
-   * - Grid pitch, x by y
-     - to be filled
-     - to be filled
-   * - Spare cells
-     - to be filled
-     - to be filled
-   * - Spare cell area, um2
-     - to be filled
-     - to be filled
+     - 14, two of them in the pair channels
+     - 44
+   * - Spare cells and area
+     - 224 cells, 27.96 um2
+     - 704 cells, 87.89 um2
    * - Share of the other standard-cell area
-     - to be filled
-     - to be filled
+     - 2.24% (of 1,245.8 um2)
+     - 2.35% (of 3,733.5 um2)
    * - Spare flops on ``clk``
-     - to be filled
-     - to be filled
+     - 28
+     - 60
    * - Spare flops on ``pclk``
      - none
-     - to be filled
-   * - Farthest logic cell from a cluster centre, um
-     - to be filled
-     - to be filled
+     - 28, in 14 clusters beside the APB slave
+   * - Farthest logic cell from a cluster centre
+     - 14.10 um
+     - 14.20 um
 
+The share is about twice the 1% that the plan first assumed. The mix fixes
+a cluster at 16 cells (2.0 um2), and the 15 um reach over the partition's
+rows and the top's long bands and channels fixes the number of clusters.
 
 Sizes and margins
 =================
