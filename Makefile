@@ -13,6 +13,7 @@ include tools/unit_backend.mk
 include tools/salu_top.mk
 include tools/handoff.mk
 include tools/compare.mk
+include tools/eco2.mk
 
 .PHONY: help
 help:
