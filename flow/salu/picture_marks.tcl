@@ -83,5 +83,9 @@ while {[llength $queue] > 0} {
     lappend queue {*}$next
   }
 }
+
+# Mark the spare clusters, and the spares and nets of an ECO
+source [file join [file dirname [info script]] .. spare_marks.tcl]
+
 close $marks
 puts "Picture: [llength $columns] partition columns, [llength $rows] rows, $trunk trunk nets"

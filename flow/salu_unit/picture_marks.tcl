@@ -121,6 +121,10 @@ while {[llength $queue] > 0} {
   }
   lappend queue {*}$next
 }
+
+# Mark the spare clusters, and the spares and nets of an ECO
+source [file join [file dirname [info script]] .. spare_marks.tcl]
+
 close $marks
 puts "Picture: $macros macros, [llength $blockages] blockages, [llength $port_registers] port registers,\
   [llength $result_registers] result registers, $trunk trunk and $leaves leaf clock nets"
