@@ -34,3 +34,17 @@ function-eco-unit: $(ECO2_TREE)/patched
 
 function-eco-top: $(ECO2_TREE)/patched
 	$(SIGNOFF) run signoff/salu_eco.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_eco
+
+# Pictures of the ECO layouts, with the used spares and the ECO's nets
+# Each level is drawn from the DEF and the used list that the ECO wrote, into ECO2_PICTURES.
+ECO2_PICTURES ?= $(ECO2_ROOT)/pictures
+eco2_picture_inputs = ECO2_UNIT_DEF ECO2_UNIT_USED ECO2_TOP_DEF ECO2_TOP_USED
+
+.PHONY: eco2-pictures
+eco2-pictures:
+	@$(foreach name,$(eco2_picture_inputs),test -r "$($(name))" \
+	  || { echo "eco2-pictures: $(name) names no readable file ('$($(name))')"; exit 1; };)
+	$(MAKE) --no-print-directory unit-picture UNIT_PICTURE_DEF=$(abspath $(ECO2_UNIT_DEF)) \
+	  UNIT_PICTURE_USED=$(ECO2_UNIT_USED) UNIT_PICTURES=$(ECO2_PICTURES)
+	$(MAKE) --no-print-directory salu-pictures SALU_PICTURE_DEF=$(abspath $(ECO2_TOP_DEF)) \
+	  SALU_PICTURE_USED=$(ECO2_TOP_USED) SALU_PICTURES=$(ECO2_PICTURES)

@@ -88,10 +88,14 @@ salu-assemble:
 # Picture of the routed top
 # Only the wires of M1 to M7 are drawn, which leaves out the M8 and M9 mesh, the bump pads and every via.
 # SALU_PICTURE_DEF and SALU_PICTURE_UNIT_LEF name another layout to draw, SALU_PICTURES another folder.
+# SALU_PICTURE_USED names an ECO's list of the top's used spares, whose cells and nets the picture then
+# marks too.
 SALU_PICTURE_DEF ?= $(salu_final)/salu.def
 SALU_PICTURE_UNIT_LEF ?= $(firstword $(wildcard $(unit_views)/salu_unit.lef) $(SALU_BUILD)/abstract/salu_unit_estimate.lef)
 SALU_PICTURES ?= $(SALU_BUILD)/pictures
+SALU_PICTURE_USED ?=
 salu_picture_env = PICTURE_DEF=$(SALU_PICTURE_DEF) PICTURE_MARKS=$(SALU_PICTURES)/salu_top.marks \
+  PICTURE_USED_SPARES=$(abspath $(SALU_PICTURE_USED)) \
   PICTURE_LEFS="$(salu_platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(salu_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(salu_platform)/lef/fakeram_256x64.lef $(SALU_PICTURE_UNIT_LEF)"

@@ -174,10 +174,13 @@ unit-scan-shift: $(UNIT_SCAN)/chains.svh $(UNIT_SCAN)/cells.v $(SCAN_NETLIST)
 	  grep -q '^SCAN PASS' $(UNIT_SCAN)/shift.log && exit $$status || { tail -5 $(UNIT_SCAN)/shift.log; exit 1; }
 
 # Picture of the routed partition
-# UNIT_PICTURE_DEF names another layout to draw, and UNIT_PICTURES another folder.
+# UNIT_PICTURE_DEF names another layout to draw, and UNIT_PICTURES another folder. UNIT_PICTURE_USED names
+# an ECO's list of used spares, whose cells and nets the picture then marks too.
 UNIT_PICTURE_DEF ?= $(UNIT_FINAL_DEF)
 UNIT_PICTURES ?= $(UNIT_BUILD)/pictures
+UNIT_PICTURE_USED ?=
 unit_picture_env = PICTURE_DEF=$(UNIT_PICTURE_DEF) PICTURE_MARKS=$(UNIT_PICTURES)/salu_unit.marks \
+  PICTURE_USED_SPARES=$(abspath $(UNIT_PICTURE_USED)) \
   PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef"
 
