@@ -60,6 +60,10 @@ foreach file [list {*}$lefs $def_file] {
         check "input" 0 "cannot read $file"
     }
 }
+set used_file [expr {[info exists ::env(SPARE_USED)] ? [string trim $::env(SPARE_USED)] : ""}]
+if {$used_file ne "" && (![file isfile $used_file] || ![file readable $used_file])} {
+    check "used list" 0 "cannot read $used_file"
+}
 if {$failures} {
     give_up
 }
@@ -91,6 +95,7 @@ set families {inv INV nand2 NAND2 nor2 NOR2 aoi21 AOI21 oai21 OAI21 xor2 XOR2 ao
 set pattern "^spare_c(\[0-9\]\[0-9\])_([join [dict keys $mix] |])_(\[0-9\]+)\$"
 set clusters [dict create]
 set spares {}
+set spare_kinds [dict create]
 set misnamed {}
 set unplaced {}
 set logic {}
@@ -118,6 +123,7 @@ foreach inst [$block getInsts] {
             lappend unplaced $name
         }
         dict lappend clusters $number [list $kind $index $inst $x $y $area]
+        dict set spare_kinds $name $kind
         lappend spares $inst
     } elseif {$type in {CORE CORE_TIEHIGH CORE_TIELOW}} {
         incr other_count
@@ -138,6 +144,88 @@ if {![llength $spares]} {
     give_up
 }
 check "placement" [expr {[llength $unplaced] == 0}] "[llength $unplaced] spare cells not placed[examples $unplaced]"
+
+# Read the list of used spares
+# The ECO writes one row for each connected pin of a spare that it used, under a comment line and the
+# header. Without a list every spare is free, as in release 2.1.
+set used [dict create]
+if {$used_file ne ""} {
+    set channel [open $used_file]
+    set text [read $channel]
+    close $channel
+    set problems {}
+    set header ""
+    set line_number 0
+    foreach line [split $text "\n"] {
+        incr line_number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [lmap field [split $line ,] { string trim $field }]
+        if {$header eq ""} {
+            set header $line
+            if {$fields ne {instance cluster kind pin net}} {
+                lappend problems "line $line_number '$line' is not the header instance,cluster,kind,pin,net"
+            }
+            continue
+        }
+        lassign $fields instance cluster kind pin net
+        if {[llength $fields] != 5 || "" in $fields} {
+            lappend problems "line $line_number '$line' does not hold five fields"
+        } elseif {![regexp $pattern $instance -> number name_kind]} {
+            lappend problems "line $line_number names $instance, which is not a spare cell"
+        } elseif {$cluster ne "c$number" || $kind ne $name_kind} {
+            lappend problems "line $line_number gives cluster $cluster and kind $kind for $instance"
+        } elseif {$kind eq "tie"} {
+            lappend problems "line $line_number names the tie cell $instance, which ties its cluster"
+        } elseif {[dict exists $used $instance $pin]} {
+            lappend problems "line $line_number lists $instance/$pin again"
+        } else {
+            dict set used $instance $pin $net
+        }
+    }
+    if {$header eq ""} {
+        lappend problems "no header"
+    }
+    check "used list" [expr {[llength $problems] == 0}] \
+        "[dict size $used] used spares in $used_file[examples $problems]"
+    if {[llength $problems]} {
+        give_up
+    }
+}
+
+# Check that each used spare is connected as listed
+# A listed pin must be on the listed net. Every other pin of a used spare is judged with the free
+# spares below.
+set absent {}
+set misconnected {}
+dict for {instance pins} $used {
+    if {![dict exists $spare_kinds $instance]} {
+        lappend absent $instance
+        continue
+    }
+    set inst [$block findInst $instance]
+    dict for {pin net_name} $pins {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL"} {
+            lappend misconnected "$instance has no pin $pin"
+            continue
+        }
+        set net [$term getNet]
+        set found [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$found ne $net_name} {
+            lappend misconnected "$instance/$pin on $found, listed on $net_name"
+        }
+    }
+}
+if {$used_file ne ""} {
+    check "used spares found" [expr {[llength $absent] == 0}] \
+        "[expr {[dict size $used] - [llength $absent]}] of [dict size $used] listed spares in $design[examples $absent]"
+    set listed_pins [tcl::mathop::+ 0 {*}[lmap {instance pins} $used { dict size $pins }]]
+    check "used connections" [expr {[llength $misconnected] == 0}] \
+        "[expr {$listed_pins - [llength $misconnected]}] of $listed_pins listed pins on their listed nets[examples $misconnected]"
+}
 
 # Follow a clock net back through the tree to its port
 # The walk passes buffers, inverters and delay cells from A and clock gates from CLK, and returns the
@@ -211,6 +299,7 @@ set domain_flops [dict create]
 set spare_area 0.0
 set untraced {}
 set gated {}
+set flop_domains [dict create]
 dict for {number members} $clusters {
     set counts [dict create]
     set domains {}
@@ -229,6 +318,7 @@ dict for {number members} $clusters {
             if {[regexp {^port (\S+)$} $source -> port] && $port in $clocks} {
                 lappend domains $port
                 dict incr domain_flops $port
+                dict set flop_domains [$inst getName] $port
                 if {$gates} {
                     lappend gated "[$inst getName] ($gates gates)"
                 }
@@ -246,6 +336,114 @@ dict for {number members} $clusters {
     lappend rows [list $number [expr {$x_sum / $count}] [expr {$y_sum / $count}] $counts $count $domain $area]
 }
 set rows [lsort -index 0 $rows]
+
+# Count the used cells by kind and cluster
+set used_kinds [dict create]
+set used_cells [dict create]
+set used_domains [dict create]
+dict for {instance pins} $used {
+    if {[dict exists $spare_kinds $instance] && [regexp $pattern $instance -> number kind]} {
+        dict incr used_kinds $kind
+        dict incr used_cells $number,$kind
+        if {[dict exists $flop_domains $instance]} {
+            dict incr used_domains [dict get $flop_domains $instance]
+        }
+    }
+}
+
+# Sample the rows
+# As at placement, every fourth row is sampled every 20 sites and at both ends, away from macros and
+# partitions with their halos and from hard placement blockages, and every logic cell is a sample too.
+set samples {}
+if {$used_file ne ""} {
+    set closed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        lassign [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}] \
+            west south east north
+        lappend closed [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+            [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+            set box [$blockage getBBox]
+            lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set row_boxes [lsort -integer -index 0 [lmap row [$block getRows] {
+        set box [$row getBBox]
+        list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [[$row getSite] getHeight]
+    }]]
+    set first_y [lindex $row_boxes 0 0]
+    foreach row_box $row_boxes {
+        lassign $row_box y x0 x1 site height
+        if {($y - $first_y) % (4 * $height)} {
+            continue
+        }
+        set step [expr {20 * $site}]
+        set xs [list [expr {$x0 + $site}] [expr {$x1 - $site}]]
+        for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+            lappend xs $x
+        }
+        foreach x $xs {
+            set open 1
+            foreach box $closed {
+                lassign $box bx0 by0 bx1 by1
+                if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+                    set open 0
+                    break
+                }
+            }
+            if {$open} {
+                lappend samples [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+    }
+    set row_samples [llength $samples]
+    foreach cell $logic {
+        lappend samples [lrange $cell 1 2]
+    }
+}
+
+# Measure the reach of each kind's free cells
+# A sample's reach for a kind is its distance to the nearest cluster centre that still holds a free
+# cell of that kind. The reach of all clusters is release 2.1's, since the ECO moves no cell.
+set reach_kinds [lsearch -all -inline -not -exact $kinds tie]
+set free_clusters [dict create]
+set reach_left [dict create]
+foreach kind $reach_kinds {
+    dict set free_clusters $kind {}
+    dict set reach_left $kind 0.0
+}
+foreach row $rows {
+    lassign $row number x y counts
+    foreach kind $reach_kinds {
+        if {[count_of $counts $kind] > [count_of $used_cells $number,$kind]} {
+            dict lappend free_clusters $kind $number
+        }
+    }
+}
+set reach_all 0.0
+foreach sample $samples {
+    lassign $sample x y
+    set nearest [lsort -real -index 1 [lmap row $rows {
+        list [lindex $row 0] [expr {hypot([lindex $row 1] - $x, [lindex $row 2] - $y)}]
+    }]]
+    set reach_all [expr {max($reach_all, [lindex $nearest 0 1])}]
+    foreach kind $reach_kinds {
+        foreach item $nearest {
+            lassign $item number distance
+            if {$number in [dict get $free_clusters $kind]} {
+                dict set reach_left $kind [expr {max([dict get $reach_left $kind], $distance)}]
+                break
+            }
+        }
+    }
+}
 
 # Write the table
 set lines {}
@@ -283,6 +481,47 @@ lappend lines [format "Spare cells: %d in %d clusters, %.3f um2, %.2f%% of the o
     $other_area $other_count]
 lappend lines [format "Spare cells against all standard cells, spares included: %.2f%% of %.1f um2" \
     [expr {100.0 * $spare_area / ($other_area + $spare_area)}] [expr {$other_area + $spare_area}]]
+if {$used_file ne ""} {
+    lappend lines ""
+    lappend lines "Spare cells used by the ECO, from $used_file"
+    lappend lines ""
+    lappend lines [format "%-8s %-6s %-22s %s" cluster kind cell connections]
+    set order [lmap instance [dict keys $used] {
+        regexp $pattern $instance -> number kind index
+        list $instance $number [lsearch -exact $kinds $kind] $index
+    }]
+    foreach item [lsort -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $order]]] {
+        set instance [lindex $item 0]
+        regexp $pattern $instance -> number kind
+        set connections [lmap {pin net} [dict get $used $instance] { string cat $pin " " $net }]
+        if {[dict exists $flop_domains $instance]} {
+            lappend connections "clock [dict get $flop_domains $instance]"
+        }
+        lappend lines [format "%-8s %-6s %-22s %s" c$number $kind $instance [join $connections ", "]]
+    }
+    if {![dict size $used]} {
+        lappend lines "none"
+    }
+    lappend lines ""
+    lappend lines "Cells used and left by kind, with the clusters that hold a free cell of the kind. The reach is the"
+    lappend lines "worst distance in um from $row_samples row samples and [llength $logic] logic cells to the nearest"
+    lappend lines "such cluster's centre, against the reach of every cluster as in release 2.1."
+    lappend lines ""
+    lappend lines [format "%-8s %5s %5s %5s %8s %9s %9s" kind cells used left clusters "reach 2.1" reach]
+    foreach kind $reach_kinds {
+        set left_clusters [llength [dict get $free_clusters $kind]]
+        set reach none
+        if {$left_clusters && [llength $samples]} {
+            set reach [format %.2f [dict get $reach_left $kind]]
+        }
+        lappend lines [format "%-8s %5d %5d %5d %8d %9.2f %9s" $kind [count_of $totals $kind] [count_of $used_kinds $kind] \
+            [expr {[count_of $totals $kind] - [count_of $used_kinds $kind]}] $left_clusters $reach_all $reach]
+    }
+    lappend lines ""
+    dict for {domain count} $domain_flops {
+        lappend lines "Spare flops on $domain: $count, [count_of $used_domains $domain] used"
+    }
+}
 if {[catch {
     set out [open $::env(SPARE_REPORT) w]
     puts $out [join $lines "\n"]
@@ -324,18 +563,31 @@ check "clusters complete" [expr {[llength $incomplete] == 0}] \
 
 # Check the ties and the open outputs
 # A flop's CLK is judged by the clock check. The tie cell's output drives the tie net, which must hold
-# nothing but the cluster's own pins.
+# nothing but the cluster's own pins. The pins that the list gives for a used spare are exempt, but a
+# used flop keeps SI and SE on the tie net, because it stays out of the scan chains.
 set loose {}
 set driving {}
 set strangers {}
+set scan_loose {}
 dict for {number members} $clusters {
     set tie_name spare_c${number}_low
     set tie_net [$block findNet $tie_name]
     foreach member $members {
         lassign $member kind index inst
+        set name [$inst getName]
+        set listed [expr {[dict exists $used $name] ? [dict get $used $name] : {}}]
         foreach term [$inst getITerms] {
             set pin [[$term getMTerm] getName]
             set net [$term getNet]
+            if {$kind eq "flop" && $pin in {SI SE} && [dict exists $used $name]} {
+                if {$net eq "NULL" || [$net getName] ne $tie_name} {
+                    lappend scan_loose "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+                }
+                continue
+            }
+            if {[dict exists $listed $pin]} {
+                continue
+            }
             if {[$term isInputSignal]} {
                 if {$kind eq "flop" && $pin eq "CLK"} {
                     continue
@@ -371,6 +623,16 @@ check "tie nets" [expr {[llength $strangers] == 0}] \
     "[llength $strangers] pins of other instances or ports on the tie nets[examples $strangers]"
 check "outputs open" [expr {[llength $driving] == 0}] \
     "[llength $driving] spare outputs drive a pin[examples $driving]"
+if {$used_file ne ""} {
+    set used_flops 0
+    foreach instance [dict keys $used] {
+        if {[dict exists $spare_kinds $instance] && [dict get $spare_kinds $instance] eq "flop"} {
+            incr used_flops
+        }
+    }
+    check "used flops' scan pins tied" [expr {[llength $scan_loose] == 0}] \
+        "$used_flops used spare flops, [llength $scan_loose] of their SI and SE pins off the tie net[examples $scan_loose]"
+}
 
 # Check the spare flops' clocks
 check "flop clocks" [expr {[llength $untraced] == 0}] \
