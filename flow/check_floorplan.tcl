@@ -1,7 +1,5 @@
-# Floorplan and scan checks of the placed partition
+# Floorplan and scan checks of the partition
 
-set def_file $::env(CHECK_DEF)
-set config_file $::env(CHECK_CONFIG)
 set failures 0
 
 proc check {name passed detail} {
@@ -13,6 +11,32 @@ proc check {name passed detail} {
         incr failures
     }
 }
+
+# Check the inputs
+# CHECK_STAGE is placed or routed. A routed layout holds the clock tree and the repairs' cells, so its
+# utilization is reported and not held to the starting figure. SPARE_USED names the ECO's list of used
+# spare cells, if any.
+foreach name {CHECK_DEF CHECK_CONFIG FLOW_HOME} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        check "setting $name" 0 "not given"
+    } elseif {$name ne "FLOW_HOME" && (![file isfile $::env($name)] || ![file readable $::env($name)])} {
+        check "input $name" 0 "cannot read $::env($name)"
+    }
+}
+set stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+    check "setting CHECK_STAGE" 0 "'$stage' is neither placed nor routed"
+}
+set used_file [expr {[info exists ::env(SPARE_USED)] ? [string trim $::env(SPARE_USED)] : ""}]
+if {$used_file ne "" && (![file isfile $used_file] || ![file readable $used_file])} {
+    check "used list" 0 "cannot read $used_file"
+}
+if {$failures} {
+    puts "Floorplan check: $failures failed"
+    exit 1
+}
+set def_file $::env(CHECK_DEF)
+set config_file $::env(CHECK_CONFIG)
 
 # Read the flow's settings
 set settings [dict create]
@@ -39,13 +63,17 @@ foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $def_file
+if {[catch {read_def $def_file} message] || [ord::get_db_block] eq "NULL"} {
+    check "input CHECK_DEF" 0 "cannot read $def_file: $message"
+    puts "Floorplan check: $failures failed"
+    exit 1
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-puts "Checking $def_file against $config_file"
+puts "Checking the $stage layout $def_file against $config_file"
 
 # Routing layers
 set layers_ok [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M5"}]
@@ -94,8 +122,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $settings UNIT_UTILIZATION]
-check "utilization" [expr {$utilization >= $target - 1 && $utilization <= $target + 5}] \
-    [format "%.1f%% of the core (cells %.1f um2, macros %.1f um2), target %s%% -1/+5" $utilization $cell_area $macro_area $target]
+if {$stage eq "placed"} {
+    check "utilization" [expr {$utilization >= $target - 1 && $utilization <= $target + 5}] \
+        [format "%.1f%% of the core (cells %.1f um2, macros %.1f um2), target %s%% -1/+5" $utilization $cell_area $macro_area $target]
+} else {
+    puts [format "NOTE  utilization: %.1f%% of the routed core (cells %.1f um2, macros %.1f um2), starting target %s%%" \
+        $utilization $cell_area $macro_area $target]
+}
 
 # Macros: count, orientation, north edge, pairs, keep-outs
 set regfiles {}
@@ -149,10 +182,79 @@ check "keep-outs clear" [expr {$intruders == 0}] "$intruders cells within 1 um o
 # Pins against the frozen plan
 source [file join [file dirname [info script]] check_pins.tcl]
 
+# Spare cells used by the ECO
+# The list holds one row for each connected pin of a used spare, under a comment line and the header.
+# Each listed pin must be on its listed net. Without a list every spare is free.
+set used [dict create]
+if {$used_file ne ""} {
+    set channel [open $used_file]
+    set used_text [read $channel]
+    close $channel
+    set problems {}
+    set header ""
+    set line_number 0
+    foreach line [split $used_text "\n"] {
+        incr line_number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [lmap field [split $line ,] { string trim $field }]
+        if {$header eq ""} {
+            set header $line
+            if {$fields ne {instance cluster kind pin net}} {
+                lappend problems "line $line_number '$line' is not the header instance,cluster,kind,pin,net"
+            }
+            continue
+        }
+        lassign $fields instance cluster kind pin net
+        if {[llength $fields] != 5 || "" in $fields} {
+            lappend problems "line $line_number '$line' does not hold five fields"
+        } elseif {![regexp {^spare_c(\d\d)_(inv|nand2|nor2|aoi21|oai21|xor2|aoi22|flop|tie)_\d+$} $instance -> number name_kind]} {
+            lappend problems "line $line_number names $instance, which is not a spare cell"
+        } elseif {$cluster ne "c$number" || $kind ne $name_kind} {
+            lappend problems "line $line_number gives cluster $cluster and kind $kind for $instance"
+        } elseif {$kind eq "tie"} {
+            lappend problems "line $line_number names the tie cell $instance, which ties its cluster"
+        } elseif {[dict exists $used $instance $pin]} {
+            lappend problems "line $line_number lists $instance/$pin again"
+        } else {
+            dict set used $instance $pin $net
+        }
+    }
+    if {$header eq ""} {
+        lappend problems "no header"
+    }
+    check "used list" [expr {[llength $problems] == 0}] \
+        "[dict size $used] used spares in $used_file [join [lrange $problems 0 4] {; }]"
+
+    set wrong {}
+    set pin_count 0
+    dict for {instance pins} $used {
+        set inst [$block findInst $instance]
+        if {$inst eq "NULL"} {
+            lappend wrong "$instance is not in the layout"
+            continue
+        }
+        dict for {pin net_name} $pins {
+            incr pin_count
+            set term [$inst findITerm $pin]
+            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+            set found [expr {$term eq "NULL" ? "no pin" : $net eq "NULL" ? "no net" : [$net getName]}]
+            if {$found ne $net_name} {
+                lappend wrong "$instance/$pin on $found, listed on $net_name"
+            }
+        }
+    }
+    check "used spares" [expr {[llength $wrong] == 0}] \
+        "$pin_count listed pins of [dict size $used] used spares, [llength $wrong] faults against the layout [join [lrange $wrong 0 4] {; }]"
+}
+
 # Scan chains
 # Each scan flop's SI is traced back through buffers and inverters to the flop or port that feeds it;
 # the chains are then read forwards from scan_in, and each flop's clock is traced back to its port.
 # Spare flops (spare_c<NN>_flop_<i>) stay out of the chains, with D, SI and SE tied low by a tie cell.
+# A used spare flop keeps SI and SE tied, and its D stays tied unless the list connects it.
 proc source_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
@@ -187,6 +289,7 @@ proc source_of {net} {
 set next [dict create]
 set flop_count 0
 set spares {}
+set used_flops 0
 set untied {}
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -195,7 +298,14 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^spare_c\d\d_flop_\d+$} [$inst getName]]} {
         lappend spares [$inst getName]
-        foreach pin {D SI SE} {
+        set tied_pins {D SI SE}
+        if {[dict exists $used [$inst getName]]} {
+            if {[dict exists $used [$inst getName] D]} {
+                set tied_pins {SI SE}
+            }
+            incr used_flops
+        }
+        foreach pin $tied_pins {
             set from [source_of [[$inst findITerm $pin] getNet]]
             if {[lindex $from 0] ne "inst" || ![string match TIELO* [[[$block findInst [lindex $from 1]] getMaster] getName]]} {
                 lappend untied "[$inst getName]/$pin"
@@ -231,8 +341,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 check "scan coverage" [expr {$chained == $flop_count}] \
     "$chained of $flop_count scan flops in chains, [llength $spares] spare flops outside them"
+set used_note [expr {$used_file eq "" ? "" : ", $used_flops used"}]
 check "spare flops tied" [expr {[llength $untied] == 0}] \
-    "[llength $spares] spare flops, [llength $untied] of their D, SI and SE pins not tied low [lrange $untied 0 4]"
+    "[llength $spares] spare flops$used_note, [llength $untied] of their D, SI and SE pins not tied low [lrange $untied 0 4]"
 
 if {$failures} {
     puts "Floorplan check: $failures failed"
