@@ -172,14 +172,17 @@ unit-synth-equivalence: $(UNIT_EQUIVALENCE)/synthesized/pass
 unit-equivalence: $(UNIT_EQUIVALENCE)/placed/pass
 
 # Floorplan, pin and scan targets on the placed partition
-# UNIT_CHECK_PLACED_DEF names another DEF to check, and UNIT_CHECK_PIN_PLAN another plan.
+# UNIT_CHECK_PLACED_DEF names another DEF to check, and UNIT_CHECK_PIN_PLAN another plan. The check of a
+# routed DEF, with an ECO's list of used spare cells (UNIT_SPARE_USED), is unit-check-floorplan-routed.
 UNIT_CHECK_PLACED_DEF ?= $(UNIT_PLACED_DEF)
 UNIT_CHECK_PIN_PLAN ?= flow/salu_unit/pin_plan.csv
+UNIT_SPARE_USED ?=
+unit_check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) SPARE_USED=$(3) CHECK_CONFIG=flow/salu_unit/config.mk \
+  CHECK_PIN_PLAN=$(UNIT_CHECK_PIN_PLAN) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_floorplan.tcl
 
 .PHONY: unit-check-floorplan
 unit-check-floorplan: $(UNIT_CHECK_PLACED_DEF)
-	CHECK_DEF=$(UNIT_CHECK_PLACED_DEF) CHECK_CONFIG=flow/salu_unit/config.mk CHECK_PIN_PLAN=$(UNIT_CHECK_PIN_PLAN) \
-	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_floorplan.tcl
+	$(call unit_check_floorplan,$(UNIT_CHECK_PLACED_DEF),placed,)
 
 # Early sign-off on the placed partition
 .PHONY: unit-early-signoff

@@ -271,17 +271,20 @@ salu-final-check:
 
 # Spare-cell report and check of the top
 # Clusters near the APB side carry pclk flops, the others clk flops. Each input can be named on the
-# command line.
+# command line, with SALU_SPARE_USED for an ECO's list of used spare cells and SALU_SPARE_REPORT for
+# the table.
 SPARE_REACH ?= 15
 SPARE_DOMAIN_REACH ?= 15
 SALU_SPARE_DEF ?= $(salu_final)/salu.def
 SALU_SPARE_UNIT_LEF ?= $(unit_views)/salu_unit.lef
+SALU_SPARE_USED ?=
 salu_spares = $(SALU_BUILD)/spares
+SALU_SPARE_REPORT ?= $(salu_spares)/salu.rpt
 
 .PHONY: salu-spare-report
 salu-spare-report:
-	@mkdir -p $(salu_spares)
-	SPARE_DEF=$(SALU_SPARE_DEF) SPARE_REPORT=$(salu_spares)/salu.rpt SPARE_CLOCKS="clk pclk" \
+	@mkdir -p $(dir $(SALU_SPARE_REPORT))
+	SPARE_DEF=$(SALU_SPARE_DEF) SPARE_REPORT=$(SALU_SPARE_REPORT) SPARE_USED=$(SALU_SPARE_USED) SPARE_CLOCKS="clk pclk" \
 	  SPARE_REACH=$(SPARE_REACH) SPARE_DOMAIN_REACH=$(SPARE_DOMAIN_REACH) \
 	  SPARE_LEFS="$(salu_platform)/lef/fakeram_256x64.lef $(SALU_SPARE_UNIT_LEF)" FLOW_HOME=$(FLOW_HOME) \
 	  $(SALU_PIN) openroad -exit -no_init -no_splash $(SALU_ROOT)/flow/spare_report.tcl

@@ -209,19 +209,29 @@ unit-final-check: $(UNIT_CHECK_DEF)
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/check_final.tcl
 
 # Spare-cell report and check of the partition
-# The final layout is checked by default, and UNIT_SPARE_DEF names another DEF. CI checks the placed
-# layout with unit-spare-placed. Each writes its table into build/salu_unit/checks/spares.
+# The final layout is checked by default, and UNIT_SPARE_DEF names another DEF, UNIT_SPARE_REPORT another
+# table and UNIT_SPARE_USED an ECO's list of used spare cells. CI checks the placed layout with
+# unit-spare-placed. Both write their tables into build/salu_unit/checks/spares by default.
 SPARE_REACH ?= 15
 SPARE_DOMAIN_REACH ?= 15
 UNIT_SPARE_DEF ?= $(UNIT_FINAL_DEF)
 UNIT_SPARES := $(UNIT_CHECKS)/spares
-unit_spare_report = mkdir -p $(UNIT_SPARES) && SPARE_DEF=$(1) SPARE_REPORT=$(UNIT_SPARES)/$(2) SPARE_CLOCKS=clk \
+UNIT_SPARE_REPORT ?= $(UNIT_SPARES)/salu_unit.rpt
+unit_spare_report = mkdir -p $(dir $(2)) && SPARE_DEF=$(1) SPARE_REPORT=$(2) SPARE_USED=$(3) SPARE_CLOCKS=clk \
   SPARE_REACH=$(SPARE_REACH) SPARE_DOMAIN_REACH=$(SPARE_DOMAIN_REACH) SPARE_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash flow/spare_report.tcl
 
 .PHONY: unit-spare-report unit-spare-placed
 unit-spare-report: $(UNIT_SPARE_DEF)
-	$(call unit_spare_report,$(UNIT_SPARE_DEF),salu_unit.rpt)
+	$(call unit_spare_report,$(UNIT_SPARE_DEF),$(UNIT_SPARE_REPORT),$(UNIT_SPARE_USED))
 
 unit-spare-placed: $(UNIT_PLACED_DEF)
-	$(call unit_spare_report,$(UNIT_PLACED_DEF),salu_unit_placed.rpt)
+	$(call unit_spare_report,$(UNIT_PLACED_DEF),$(UNIT_SPARES)/salu_unit_placed.rpt,)
+
+# Floorplan check of a routed partition, for the ECO layouts
+# UNIT_CHECK_ROUTED_DEF names the DEF, and UNIT_SPARE_USED the ECO's list of used spare cells.
+UNIT_CHECK_ROUTED_DEF ?= $(UNIT_FINAL_DEF)
+
+.PHONY: unit-check-floorplan-routed
+unit-check-floorplan-routed: $(UNIT_CHECK_ROUTED_DEF)
+	$(call unit_check_floorplan,$(UNIT_CHECK_ROUTED_DEF),routed,$(UNIT_SPARE_USED))
