@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -573,3 +573,122 @@
+@@ -573,3 +573,130 @@
  all ones on any carry) each fail ``+test=saturate``. The sign-off command's mutant check of the ECO
  configuration runs on the patched RTL: 30 of 30 over all modules and 19 of 20 in control logic, with
  the same survivor 92 as release 1.1's partition, which ``make eco-monitors`` catches (run 032).
@@ -123,6 +123,14 @@
 +7 in place of 6 fails it with 2,136. A ``SNAPSHOT`` write that ends with ``apb_pslverr`` while the
 +read-data select still takes ``SNAPSHOT`` fails ``+test=snapshot_write`` with 46 errors, the first of
 +them ``apb_prdata`` equal to the value in ``SNAPSHOT`` with ``apb_pslverr``.
++
++The sign-off command's function checks of both ECO configurations pass, with 100% of lines and
++branches (185 and 32 in the partition, 382 and 104 at the top). In the partition the mutant check
++catches 30 of 30 over all modules, each in a run of ``salu_tb``, and 19 of 20 in control logic. Its
++candidate 7, a merge of compare 1's less tree whose lower group never decides, was caught in release
++2.1 only by the partition's compare bench, which a release does not count. On the patched RTL it
++fails ``+test=random +seed=3`` first, and ``+case=bits`` of the compare run fails on it alone. The
++top catches 29 of 30 and 19 of 20, with release 2.1's survivors 12 and 91 (run 047).
 --- a/tb/salu_model.sv
 +++ b/tb/salu_model.sv
 @@ -81,7 +81,8 @@
