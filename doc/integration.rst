@@ -21,8 +21,10 @@ base of later metal-only changes.
 
 Release 2.0 (commit a534001) and release 1.2 at 1,000 ps (commit c30aab3)
 stay available. ``make release-2.0`` and ``make release-1.2`` check their
-commit out into the build folder and run its own ``make signoff`` there
-(about an hour and an hour and a half).
+commit out into the build folder and run its own ``make signoff`` there.
+``make release-1.2`` takes about an hour and a half. ``make release-2.0``
+took 59 min 42 s in run 048, with the top's steps on CPUs that other work
+shared.
 
 
 Changes against release 2.0
