@@ -514,8 +514,9 @@ contents through both resets and are unknown after power-up.
    * - 31:0
      - high half
      - The high half captured by the last read of an ``ARRAY[u][w].LO`` or
-       ``ACTION[w].LO`` that ended ``OKAY``. A write to ``SNAPSHOT`` ends
-       ``OKAY`` and has no effect.
+       ``ACTION[w].LO`` that ended ``OKAY``. A write to ``SNAPSHOT`` has no
+       effect. It ends with ``apb_pslverr`` and ``apb_prdata`` 0, as at an
+       unmapped address (changed in release 2.2; ``OKAY`` in release 2.1).
 
 .. list-table:: ``SEED[u]``
    :header-rows: 1
@@ -710,8 +711,10 @@ forwarding path, the array stores it, and a control-plane read returns it.
      - a < b, unsigned
    * - 5
      - a >= b, unsigned
-   * - 6, 7
-     - never
+   * - 6
+     - a > b, signed (added in release 2.2; never in release 2.1)
+   * - 7
+     - a > b, unsigned (added in release 2.2; never in release 2.1)
 
 .. list-table:: Update operations (``op0``, ``op1``), h the half's old value and x the operand
    :header-rows: 1
@@ -896,6 +899,9 @@ Half writes and snapshot reads
    * - read ``SNAPSHOT``
      - Returns the high half captured by the last ``.LO`` read of any array
        or action word.
+   * - write ``SNAPSHOT``
+     - No effect. Ends with ``apb_pslverr`` and ``apb_prdata`` 0 (changed in
+       release 2.2; ``OKAY`` in release 2.1).
 
 A ``.LO`` read followed by a ``SNAPSHOT`` read gives one consistent 64-bit
 word. There is one ``SNAPSHOT`` register for all units and the action RAM,
@@ -985,7 +991,9 @@ Unmapped addresses
 
 A read or write of an unmapped address ends with ``apb_pslverr``, zero
 ``apb_prdata`` and no effect. It takes no slot, and it does not change
-``SNAPSHOT`` or the staging register.
+``SNAPSHOT`` or the staging register. From release 2.2 a write to
+``SNAPSHOT`` is answered in the same way, at every point where this
+document names an unmapped access. In release 2.1 it ends ``OKAY``.
 
 
 Resets at the ports

@@ -68,8 +68,10 @@ read-modify-write.
 The instruction store has ``SLOT_COUNT`` slots of three 32-bit words. The
 condition word holds two compares, the result select and a 4-entry predicate
 table. Each compare picks two sources among ``old.lo``, ``old.hi``, A, B,
-``imm.lo`` and ``imm.hi``, and an operator among equal, not equal, and
-signed and unsigned less-than and greater-or-equal. The two update words,
+``imm.lo`` and ``imm.hi``, and an operator among equal, not equal,
+signed and unsigned less-than and greater-or-equal, and from release 2.2
+signed and unsigned greater-than (operators 6 and 7, which never match in
+release 2.1). The two update words,
 one for each half, each hold two update operations (add, subtract, signed
 and unsigned min and max, AND, OR, XOR and set, and from release 1.2 the
 unsigned saturating add and subtract) with an operand select and a 4-entry
@@ -189,6 +191,8 @@ At most one access is in the core side at a time.
   ``SNAPSHOT``) and writes of ``ACTION[w].LO`` are done by the core side in
   the cycle after acceptance and need no slot.
 - An unmapped address ends with an error in the cycle after acceptance.
+  From release 2.2 a write to ``SNAPSHOT`` is decoded as unmapped and ends
+  in the same way. In release 2.1 it ends ``OKAY`` with no effect.
 - An instruction-store or register-array access of unit u is injected in the
   first slot that is free for unit u, travels beside that slot's packet, and
   reaches the unit's ``cp_*`` ports at edge 4. A store write changes the
@@ -230,6 +234,8 @@ in the same window is kept.
 A read of a low half also captures the word's high half from the same access
 in the ``SNAPSHOT`` register. Reading ``.LO`` and then ``SNAPSHOT`` gives a
 consistent 64-bit value. A read of ``.HI`` is a fresh access of its own.
+``SNAPSHOT`` is loaded only by these reads, so a write to it has no effect
+(with an error from release 2.2, as above).
 
 Action staging
 --------------
@@ -1422,6 +1428,36 @@ The register arrays' taps aim at a lead of 40 to 50 ps at SS, which hold
 sets, and the routed lead is 30 to 39 ps late against late. Each tap stands
 beside its tree net and drives the long wire itself (see "Clocking").
 Power and the grids are given under "Power".
+
+ECO 2: strict greater-than and a read-only SNAPSHOT
+===================================================
+
+Release 2.2 is release 2.1 with ECO 2, a metal-only change with two
+functional changes. Compare operators 6 and 7 of the condition word become
+``a > b``, signed for 6 and unsigned for 7, in both compares of every unit.
+A write to ``SNAPSHOT`` ends with ``apb_pslverr``, ``apb_prdata`` 0 and no
+effect, as a write to an unmapped address does, and reads of ``SNAPSHOT``
+are unchanged. The ports, address map, registers, the latency of 8 cycles
+and the throughput of four updates per cycle are those of release 2.1.
+
+``a > b`` is ``b < a``. The read stage's decoder therefore decodes
+operators 6 and 7 as the less-than test, signed for 6 and unsigned for 7,
+with the compare's two source fields exchanged. The change sits in front of
+the read-stage instruction register, a cycle ahead of the update stage, so
+the same-index loop is untouched and no flop is added. Operators 0 to 5
+decode as before.
+
+In the top, the control block's ``SNAPSHOT`` select is qualified with "not
+a write". A ``SNAPSHOT`` write then drops out of both the targets that end
+``OKAY`` and the read-data select, and ends exactly as an unmapped address
+does. It takes no slot and changes neither ``SNAPSHOT`` nor the staging
+register.
+
+The main branch's RTL stays that of release 2.1. The change is the patch
+``eco/eco2_rtl.patch``, which ``make eco2-tree`` applies to a copy of the
+sources, and every register of release 2.1 keeps its name in the patched
+RTL.
+
 
 Decisions
 =========
