@@ -76,7 +76,8 @@ Top sign-off, all checks                     1,377 s      1,812 s
 Whole ``make signoff``                       3,081 s      3,582 s
 ===========================================  ===========  ===========
 
-The integration notes give this run's time for ``make release-2.0``.
+Run 043's parts come from its log. The integration notes give this run's time for ``make
+release-2.0``.
 
 Not compared
 ------------
