@@ -33,6 +33,9 @@ help:
 	@echo "make footprint-1.2  the partition abstract and the stage's pins against release 1.2's (after release-1.2)"
 	@echo "make release-2.0 release 2.0 rebuilt from its own commit in build/release-2.0 (outside CI)"
 	@echo "make footprint-2.0  both levels' pins against release 2.0's, with every moved pin (after release-2.0)"
+	@echo "make function-eco   lock, design, bench, coverage and mutants of release 2.2's patched sources at both levels"
+	@echo "make eco2-top    ECO 2 on release 2.1's routed top (make signoff runs it with its checks and sign-off)"
+	@echo "make eco2-handoff   hand-off views of release 2.2 (after make signoff and eco2-masks)"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -78,8 +81,11 @@ commit-sweep:
 
 # What CI runs
 # An own check that fails lets the run go on only while signoff/pending lists it by its target's name.
+# Release 2.2's patched sources get the lock, design and bench checks; their coverage and mutants run
+# in make signoff.
 .PHONY: test
 test: function unit-ci early
+	$(MAKE) --no-print-directory function-eco FUNCTION_CHECKS=lock,design,bench
 	@$(MAKE) --no-print-directory monitors || { grep -q '^monitors[[:space:]]' signoff/pending \
 	  && echo "monitors: FAIL, listed in signoff/pending"; }
 
@@ -89,7 +95,7 @@ test: function unit-ci early
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
 SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-spare-report unit-clock-report unit-clock-slew unit-scan-shift \
   xprop monitors commit-sweep salu-backend salu-final-check salu-spare-report salu-flat-timing salu-clock-report \
-  salu-clock-slew salu-scan-shift salu-signoff salu-ir-estimate
+  salu-clock-slew salu-scan-shift salu-signoff salu-ir-estimate $(ECO2_SIGNOFF_STEPS)
 SIGNOFF_TOP_CPUS ?= 0-7
 
 .PHONY: signoff
