@@ -38,18 +38,14 @@ function-eco-unit: $(ECO2_TREE)/patched
 function-eco-top: $(ECO2_TREE)/patched
 	$(SIGNOFF) run signoff/salu_eco.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_eco
 
-# Pictures of the ECO layouts, with the used spares and the ECO's nets
-# Each level is drawn from the DEF and the used list that the ECO wrote, into ECO2_PICTURES.
+# Picture of the ECO top, with the used spares and the ECO's nets
+# Release 2.2 keeps release 2.1's partition, whose picture stands.
 ECO2_PICTURES ?= $(ECO2_ROOT)/pictures
-eco2_picture_inputs = ECO2_UNIT_DEF ECO2_UNIT_USED ECO2_TOP_DEF ECO2_TOP_USED
 
 .PHONY: eco2-pictures
 eco2-pictures:
-	@$(foreach name,$(eco2_picture_inputs),test -r "$($(name))" \
-	  || { echo "eco2-pictures: $(name) names no readable file ('$($(name))')"; exit 1; };)
-	$(MAKE) --no-print-directory unit-picture UNIT_PICTURE_DEF=$(abspath $(ECO2_UNIT_DEF)) \
-	  UNIT_PICTURE_USED=$(ECO2_UNIT_USED) UNIT_PICTURES=$(ECO2_PICTURES)
-	$(MAKE) --no-print-directory salu-pictures SALU_PICTURE_DEF=$(abspath $(ECO2_TOP_DEF)) \
+	@test -r $(ECO2_TOP_DEF) && test -r $(ECO2_TOP_USED) || { echo "eco2-pictures: the ECO top's DEF or used list is missing"; exit 1; }
+	$(MAKE) --no-print-directory -f tools/salu_top.mk salu-pictures SALU_CPUS=$(SALU_CPUS) SALU_PICTURE_DEF=$(ECO2_TOP_DEF) \
 	  SALU_PICTURE_USED=$(ECO2_TOP_USED) SALU_PICTURES=$(ECO2_PICTURES)
 
 # Synthesis of the patched top, which the proofs and sign-off compare against
@@ -215,7 +211,7 @@ eco2-monitors: $(ECO2_TREE)/patched
 
 # Every ECO 2 step of make signoff, after release 2.1's
 ECO2_SIGNOFF_STEPS ?= eco2-xprop eco2-monitors eco2-unit-signoff eco2-top eco2-top-final-check eco2-top-spare-report \
-  eco2-flat-timing eco2-clock-report eco2-clock-slew eco2-top-scan-shift eco2-top-signoff eco2-ir-estimate
+  eco2-masks eco2-flat-timing eco2-clock-report eco2-clock-slew eco2-top-scan-shift eco2-top-signoff eco2-ir-estimate
 
 # The partition's compare change, as far as it went
 # Its script joins 43 spares and prepares the routes, and the router then finds no access point for some
@@ -237,3 +233,40 @@ eco2-unit-attempt: $(ECO2_UNIT)/points.tcl
 	rm -rf $(UNIT_BUILD)/flow/results/asap7/salu_unit/eco2 $(UNIT_BUILD)/flow/logs/asap7/salu_unit/eco2
 	@mkdir -p $(UNIT_BUILD)/flow/results/asap7/salu_unit/eco2
 	$(call eco2_layout,$(ECO2_UNIT)/route,$(ECO2_UNIT_FLOW),eco/salu_unit_eco2.tcl,$(UNIT_ECO_RESULTS)/6_final.odb,$(UNIT_ECO_RESULTS)/6_1_fill.sdc,$(UNIT_ECO_RESULTS)/6_final.spef,$(ECO2_UNIT)/points.tcl,$(ECO2_UNIT_LEFS),$(ECO2_LAYERS),$(THREADS),)
+
+# Mask layers whose shapes changed from release 2.1 to release 2.2, at each level
+# The partition's stream is release 2.1's own in release 2.2; the top's streams are compared as
+# assembled, with the partition in its four copies.
+ECO2_MASKS := $(ECO2_TOP)/masks
+
+.PHONY: eco2-masks
+eco2-masks:
+	@mkdir -p $(ECO2_MASKS)
+	$(PYTHON_EXE) eco/compare_masks.py $(UNIT_FINAL_GDS) $(UNIT_FINAL_GDS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --out $(ECO2_MASKS)/salu_unit.csv
+	taskset -c $(SALU_CPUS) $(PYTHON_EXE) eco/compare_masks.py $(BUILD_ROOT)/salu/final/salu.gds $(ECO2_TOP_FINAL)/salu.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO2_MASKS)/salu.csv
+
+# Hand-off views of release 2.2
+# The hand-off reads a build folder laid out as release 2.1's, so this one links release 2.1's partition
+# and the ECO top's final files into that shape and writes the views of both levels from it. The
+# abstracts are then held to release 2.1's.
+ECO2_HANDOFF_SOURCE := $(ECO2_ROOT)/release
+ECO2_HANDOFF_OUT ?= $(BUILD_ROOT)/handoff_eco2
+
+.PHONY: eco2-handoff eco2-handoff-compare
+eco2-handoff:
+	rm -rf $(ECO2_HANDOFF_SOURCE)
+	@mkdir -p $(ECO2_HANDOFF_SOURCE)/salu/final
+	ln -s $(UNIT_BUILD) $(ECO2_HANDOFF_SOURCE)/salu_unit
+	for file in salu.odb salu.spef salu.v salu.sdc salu.def salu_top.gds salu.gds; do \
+	  ln -s $(ECO2_TOP_FINAL)/$$file $(ECO2_HANDOFF_SOURCE)/salu/final/$$file || exit 1; done
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO2_HANDOFF_SOURCE) HANDOFF_OUT=$(ECO2_HANDOFF_OUT) \
+	  HANDOFF_UNIT_RUN="$(HANDOFF_UNIT_RUN)" HANDOFF_TOP_RUN="$(HANDOFF_TOP_RUN)"
+	cp $(ECO2_MASKS)/salu_unit.csv $(ECO2_MASKS)/salu.csv $(ECO2_HANDOFF_OUT)/
+
+eco2-handoff-compare:
+	@status=0; for view in salu_unit/salu_unit.lef salu/salu.lef; do \
+	  if cmp -s $(BUILD_ROOT)/handoff/$$view $(ECO2_HANDOFF_OUT)/$$view; then echo "Abstract $$view: PASS, identical to release 2.1's"; \
+	  else echo "Abstract $$view: FAIL, differs from release 2.1's"; diff $(BUILD_ROOT)/handoff/$$view $(ECO2_HANDOFF_OUT)/$$view | head -10; status=1; fi; \
+	done; exit $$status
