@@ -85,7 +85,7 @@ commit-sweep:
 # in make signoff.
 .PHONY: test
 test: function unit-ci early
-	$(MAKE) --no-print-directory function-eco FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory -j2 function-eco-unit function-eco-top FUNCTION_CHECKS=lock,design,bench
 	@$(MAKE) --no-print-directory monitors || { grep -q '^monitors[[:space:]]' signoff/pending \
 	  && echo "monitors: FAIL, listed in signoff/pending"; }
 
