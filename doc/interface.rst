@@ -711,10 +711,12 @@ forwarding path, the array stores it, and a control-plane read returns it.
      - a < b, unsigned
    * - 5
      - a >= b, unsigned
-   * - 6
-     - a > b, signed (added in release 2.2; never in release 2.1)
-   * - 7
-     - a > b, unsigned (added in release 2.2; never in release 2.1)
+   * - 6, 7
+     - never
+
+Operators 6 and 7 never match in release 2.2 either. A strict greater-than
+(signed for 6, unsigned for 7) was planned for release 2.2 and stopped at
+the partition's layout, and a later release may carry it.
 
 .. list-table:: Update operations (``op0``, ``op1``), h the half's old value and x the operand
    :header-rows: 1

@@ -68,10 +68,8 @@ read-modify-write.
 The instruction store has ``SLOT_COUNT`` slots of three 32-bit words. The
 condition word holds two compares, the result select and a 4-entry predicate
 table. Each compare picks two sources among ``old.lo``, ``old.hi``, A, B,
-``imm.lo`` and ``imm.hi``, and an operator among equal, not equal,
-signed and unsigned less-than and greater-or-equal, and from release 2.2
-signed and unsigned greater-than (operators 6 and 7, which never match in
-release 2.1). The two update words,
+``imm.lo`` and ``imm.hi``, and an operator among equal, not equal, and
+signed and unsigned less-than and greater-or-equal. The two update words,
 one for each half, each hold two update operations (add, subtract, signed
 and unsigned min and max, AND, OR, XOR and set, and from release 1.2 the
 unsigned saturating add and subtract) with an operand select and a 4-entry
@@ -1440,31 +1438,63 @@ Power and the grids are given under "Power".
 ECO 2: strict greater-than and a read-only SNAPSHOT
 ===================================================
 
-Release 2.2 is release 2.1 with ECO 2, a metal-only change with two
-functional changes. Compare operators 6 and 7 of the condition word become
-``a > b``, signed for 6 and unsigned for 7, in both compares of every unit.
-A write to ``SNAPSHOT`` ends with ``apb_pslverr``, ``apb_prdata`` 0 and no
+Release 2.2 is release 2.1 with ECO 2, a metal-only change of the top. A
+write to ``SNAPSHOT`` ends with ``apb_pslverr``, ``apb_prdata`` 0 and no
 effect, as a write to an unmapped address does, and reads of ``SNAPSHOT``
-are unchanged. The ports, address map, registers, the latency of 8 cycles
-and the throughput of four updates per cycle are those of release 2.1.
+are unchanged. The partition is release 2.1's, bit for bit, so compare
+operators 6 and 7 still never match. The ports, address map, registers, the
+latency of 8 cycles and the throughput of four updates per cycle are those
+of release 2.1.
 
-``a > b`` is ``b < a``. The read stage's decoder therefore decodes
-operators 6 and 7 as the less-than test, signed for 6 and unsigned for 7,
-with the compare's two source fields exchanged. The change sits in front of
-the read-stage instruction register, a cycle ahead of the update stage, so
-the same-index loop is untouched and no flop is added. Operators 0 to 5
-decode as before.
+Read-only SNAPSHOT
+------------------
 
-In the top, the control block's ``SNAPSHOT`` select is qualified with "not
-a write". A ``SNAPSHOT`` write then drops out of both the targets that end
-``OKAY`` and the read-data select, and ends exactly as an unmapped address
-does. It takes no slot and changes neither ``SNAPSHOT`` nor the staging
-register.
+The control block's ``SNAPSHOT`` select is qualified with "not a write". A
+``SNAPSHOT`` write then drops out of both the targets that end ``OKAY`` and
+the read-data select, and ends exactly as an unmapped address does. It takes
+no slot and changes neither ``SNAPSHOT`` nor the staging register.
 
-The main branch's RTL stays that of release 2.1. The change is the patch
-``eco/eco2_rtl.patch``, which ``make eco2-tree`` applies to a copy of the
-sources, and every register of release 2.1 keeps its name in the patched
-RTL.
+The change was made on release 2.1's routed top. Two spare cells of cluster
+c20 (``spare_c20_nand2_0`` and ``spare_c20_inv_0``) qualify the
+``SNAPSHOT`` decode with "not a write". Five nets changed, on M1 to M3
+alone, and no cell was added, moved or resized. The wires of M4 and above
+and their vias are release 2.1's. The ECO writes the list of the spares
+that it used, and the top's spare-cell report reads it, holds the rules of
+"Spare cells" for every free spare and gives the used cells with their new
+connections.
+
+Strict greater-than, stopped
+----------------------------
+
+Release 2.2 was planned to give compare operators 6 and 7 the strict
+greater-than in both compares of every unit, signed for 6 and unsigned for
+7. The change stopped at the partition's layout, and a later release may
+carry it.
+
+``a > b`` is ``b < a``, so the read stage's decoder would decode operators
+6 and 7 as the less-than test with the compare's two source fields
+exchanged. The exchange sits in front of the read-stage instruction
+register, a cycle ahead of the update stage, so the same-index loop would
+be untouched and no flop would be needed.
+
+The partition's ECO (``make eco2-unit-attempt``) joined 43 spares of
+clusters c05 to c08 and c11 and prepared the routes. With M4 and above held
+and only the changed nets routed, the router found no access point for 15
+of the pins that the change needs. They were decoder AND3 inputs and spare
+inputs, shut in by M2 wires of nets that also run on M4 and above. With M4
+opened and the nearby nets on the open layers free to move, 3 pins still
+had no access. The partition's layout was left as release 2.1's (run 049).
+
+Sources
+-------
+
+The main branch's RTL stays that of release 2.1. ``make eco2-tree``
+applies ``eco/eco2_rtl.patch`` (the ``SNAPSHOT`` change) and
+``eco/eco2_bench.patch`` to a copy of the sources, and every register of
+release 2.1 keeps its name in the patched RTL. The compare change stays
+apart as ``eco/eco2_compare_rtl.patch``, with a bench patch of its own. It
+was verified in simulation on a tree of its own and is not part of release
+2.2.
 
 
 Decisions
