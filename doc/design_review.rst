@@ -411,3 +411,94 @@ spare cells, and the plan was fixed for each.
      - the spare-cell report of each level
      - passed (run 046): every cluster of both levels holds two AOI22
        and four inverters with its two flops
+
+ECO 2 review
+============
+
+The plan of release 2.2 (ECO 2 in metal only, with the strict greater-than
+in the partition and a read-only ``SNAPSHOT`` at the top) was reviewed
+against the requirements, the whole plan and the specification and
+interface of release 2.1. Both changes were worked through the pipeline,
+the APB answer, the spare-cell checks, the reset windows and the partition's
+timing at SS. Rows F1 to F4 are the faults that the review showed, and the
+plan was fixed for each. The partition's change later stopped at its layout,
+so release 2.2 carries the top's change alone (*Surat-SALU specification*,
+section "ECO 2: strict greater-than and a read-only SNAPSHOT"). The status
+column gives the covering run's outcome, or says that it has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - Taking a ``SNAPSHOT`` write out of the local targets alone sets the
+       error flag, but the read-data select still takes ``SNAPSHOT`` on
+       its address. After a ``.LO`` read leaves ``SNAPSHOT`` =
+       0x1234_5678, a write to address 0 answers ``apb_pslverr`` with
+       ``apb_prdata`` = 0x1234_5678, against the rule that ``apb_prdata``
+       is 0 whenever ``apb_pslverr`` is 1.
+     - serious
+     - The ``SNAPSHOT`` select itself is qualified with "not a write", so
+       a write drops out of both the local targets and the read-data
+       select, as an unmapped address does.
+     - the patched testbench's ``+test=snapshot_write +case=traffic`` (a
+       ``SNAPSHOT`` write under traffic after a ``.LO`` read that loaded
+       it); equivalence of the ECO netlist with the patched RTL in the
+       top's ECO sign-off (``make signoff`` and the release run)
+     - traffic case passed (run 047): 12 errors on release 2.1's RTL, none
+       on the patched RTL, 46 on a copy that kept the read-data select.
+       The ECO sign-off's equivalence is not recorded in a run yet
+   * - F2
+     - A strict flag applied after the existing condition logic puts one
+       spare gate on the partition's worst path, the same-index loop
+       (+47.8 ps at SS in run 046). An ``AOI21x1`` RVT at SS that drives
+       the condition's five selects and a 15 um wire (about 5.8 fF) takes
+       about 55 ps with a 90 ps output slew, and the condition's driver
+       gains that wire too, so the loop fails by 13 ps or more. A
+       metal-only change can resize nothing there.
+     - serious
+     - Operators 6 and 7 are decoded in front of the read-stage
+       instruction register as the less-than test with the compare's two
+       source fields exchanged (``a > b`` is ``b < a``), so the update
+       stage is untouched and no flop is needed. The spares within reach
+       of the decoder and the read stage's slack are counted first.
+     - the partition's setup at SS on its ECO layout, against run 046; the
+       ECO's record (run 049)
+     - not run: the change was decoded in front of the read-stage
+       instruction register as planned and then stopped at the
+       partition's layout (run 049). Release 2.2 keeps release 2.1's
+       partition, so no loop path changed
+   * - F3
+     - The floorplan check fails a spare flop whose D, SI or SE is not
+       tied low, so a spare flop that a metal-only change uses fails
+       ``make signoff``.
+     - minor
+     - The ECO writes the list of the spares that it used. The floorplan
+       check and the spare-cell report read it, hold every rule for the
+       free spares, and keep a used flop's SI and SE tied.
+     - the cases of *Test faults*, section "Spare cells used by an ECO";
+       faults ``eco2_spare_report_free_spare_untied`` and
+       ``eco2_spare_report_list_stranger`` of the top's ECO sign-off
+       configuration, on the ECO layout and its list
+     - the planted faults' release run is not recorded yet. The top's ECO
+       uses no spare flop, and the partition keeps release 2.1's layout,
+       so no check of release 2.2 sees a used flop
+   * - F4
+     - A ``SNAPSHOT`` write in the first ``pclk`` cycle after a core reset
+       ends with ``apb_pslverr`` in release 2.1 too, because the APB side
+       still sees the reset, so that case checks nothing about ECO 2.
+     - minor
+     - The case is kept as a reset test. A ``SNAPSHOT`` write is added at
+       the fifth ``pclk`` edge after ``rst_n`` rises, where only the new
+       decode gives the error, and one after an APB reset alone.
+     - the patched testbench's ``+test=snapshot_write`` cases
+       ``core_reset`` and ``apb_reset``, each of which must fail on
+       release 2.1's RTL and pass on the patched RTL
+     - passed (run 047): 6 and 8 errors on release 2.1's RTL, none on the
+       patched RTL
