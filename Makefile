@@ -151,3 +151,16 @@ footprint-2.0:
 	  $(UNIT_LEF) --table $(FOOTPRINT_OUT)/salu_unit_lef_2.0.txt --moves $(FOOTPRINT_OUT)/salu_unit_moves_2.0.csv
 	python3 flow/handoff/compare_footprint.py $(RELEASE_2_0_TREE)/build/salu/final/salu.def \
 	  build/salu/final/salu.def --table $(FOOTPRINT_OUT)/salu_pins_2.0.txt --moves $(FOOTPRINT_OUT)/salu_moves_2.0.csv
+
+# Pin-plan tables of the specification
+# The flow's plans open with a '#' header line, which the document's CSV tables can't take, so the
+# tables read copies with a plain header. The check fails when a copy differs from its plan.
+PIN_PLAN_TABLES := flow/salu_unit/pin_plan.csv doc/pins/salu_unit_pin_plan.csv \
+  flow/salu/pin_plan.csv doc/pins/salu_pin_plan.csv
+
+.PHONY: pin-plan-tables pin-plan-tables-check
+pin-plan-tables:
+	python3 doc/pins/pin_plan_table.py $(PIN_PLAN_TABLES)
+
+pin-plan-tables-check:
+	python3 doc/pins/pin_plan_table.py --check $(PIN_PLAN_TABLES)
