@@ -615,13 +615,9 @@ Every group keeps its span of release 2.0, except ``res_valid`` and
 ``res_pred``, which moved below the result data. Release 2.0 had bit 0 at
 the north end of each bus, so most bus pins moved within their spans.
 
-.. The plan's header line is a comment for the flow, and reading "#" as the
-   escape character takes the marker off the first heading.
-
 .. csv-table:: Partition pin plan (um)
-   :file: ../flow/salu_unit/pin_plan.csv
+   :file: pins/salu_unit_pin_plan.csv
    :header-rows: 1
-   :escape: #
 
 ``first`` and ``last`` are the centres of the first and last pins along the
 edge (y on the west and east edges, x on the south edge), and ``width`` and
@@ -648,13 +644,9 @@ south and north edges are on M5 and run from west to east. ``first`` and
 Every pin is 0.024 um wide along its edge and reaches 0.084 um into the die,
 with its centre on a routing track.
 
-.. The plan's header line is a comment for the flow, and reading "#" as the
-   escape character takes the marker off the first heading.
-
 .. csv-table:: Frozen pin plan of ``salu``
-   :file: ../flow/salu/pin_plan.csv
+   :file: pins/salu_pin_plan.csv
    :header-rows: 1
-   :escape: #
    :widths: 8 6 5 7 6 7 6 6 49
 
 The pin script of the placement flow finds the partitions, the action RAMs
