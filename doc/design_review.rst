@@ -451,9 +451,10 @@ column gives the covering run's outcome, or says that it has not been made.
        ``SNAPSHOT`` write under traffic after a ``.LO`` read that loaded
        it); equivalence of the ECO netlist with the patched RTL in the
        top's ECO sign-off (``make signoff`` and the release run)
-     - traffic case passed (run 047): 12 errors on release 2.1's RTL, none
-       on the patched RTL, 46 on a copy that kept the read-data select.
-       The ECO sign-off's equivalence is not recorded in a run yet
+     - traffic case passed (run 047): 12 errors on release 2.1's RTL and
+       none on the patched RTL. A copy that kept the read-data select
+       failed the run with 46 errors. The ECO sign-off's equivalence is not
+       recorded in a run yet
    * - F2
      - A strict flag applied after the existing condition logic puts one
        spare gate on the partition's worst path, the same-index loop
