@@ -84,7 +84,7 @@ commit-sweep:
 # Release 2.2's patched sources get the lock, design and bench checks; their coverage and mutants run
 # in make signoff.
 .PHONY: test
-test: function unit-ci early
+test: function unit-ci early pin-plan-tables-check
 	$(MAKE) --no-print-directory -j2 function-eco-unit function-eco-top FUNCTION_CHECKS=lock,design,bench
 	@$(MAKE) --no-print-directory monitors || { grep -q '^monitors[[:space:]]' signoff/pending \
 	  && echo "monitors: FAIL, listed in signoff/pending"; }
