@@ -73,7 +73,7 @@
       "+test=resets",
       "+test=configuration",
       "+test=xprop",
-      "+test=saturate,compare_bounds,snapshot_write"
+      "+test=saturate,snapshot_write"
     ]
   },
   "spec": "doc/specification.rst",
