@@ -8,7 +8,7 @@
 # The compare change of the partition stopped at its layout; its patches stand apart in
 # ECO2_COMPARE_PATCHES, and ECO2_PATCHES may name them too for a tree of its own.
 ECO2_PATCHES ?= eco/eco2_rtl.patch eco/eco2_bench.patch
-ECO2_COMPARE_PATCHES := eco/eco2_compare_rtl.patch
+ECO2_COMPARE_PATCHES := eco/eco2_compare_rtl.patch eco/eco2_compare_bench.patch
 ECO2_ROOT := $(BUILD_ROOT)/eco2
 ECO2_TREE := $(ECO2_ROOT)/tree
 ECO2_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.v))
@@ -37,6 +37,17 @@ function-eco-unit: $(ECO2_TREE)/patched
 
 function-eco-top: $(ECO2_TREE)/patched
 	$(SIGNOFF) run signoff/salu_eco.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/function_salu_eco
+
+# Function of the compare change on a tree of its own, outside make signoff and CI
+# The sub-make takes the tree's root and patch list from its command line, so eco2-tree's rules serve
+# both trees. Give ECO2_COMPARE_TREE another list to try the compare bench on other RTL.
+ECO2_COMPARE_ROOT := $(BUILD_ROOT)/eco2_compare
+ECO2_COMPARE_TREE ?= eco/eco2_rtl.patch eco/eco2_compare_rtl.patch eco/eco2_bench.patch eco/eco2_compare_bench.patch
+
+.PHONY: function-eco-compare
+function-eco-compare:
+	$(MAKE) --no-print-directory eco2-tree ECO2_ROOT=$(ECO2_COMPARE_ROOT) ECO2_PATCHES="$(ECO2_COMPARE_TREE)"
+	COMPARE_ROOT=$(ECO2_COMPARE_ROOT)/tree COMPARE_WORK=$(ECO2_COMPARE_ROOT)/runs tools/eco2_compare.sh
 
 # Pictures of the ECO layouts, with the used spares and the ECO's nets
 # Each level is drawn from the DEF and the used list that the ECO wrote, into ECO2_PICTURES.
