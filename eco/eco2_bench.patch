@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -573,3 +573,67 @@
+@@ -573,3 +573,73 @@
  all ones on any carry) each fail ``+test=saturate``. The sign-off command's mutant check of the ECO
  configuration runs on the patched RTL: 30 of 30 over all modules and 19 of 20 in control logic, with
  the same survivor 92 as release 1.1's partition, which ``make eco-monitors`` catches (run 032).
@@ -67,7 +67,13 @@
 +read-data select still takes ``SNAPSHOT``, fails ``+test=snapshot_write`` with 46 errors, the first
 +of them ``apb_prdata`` equal to the value in ``SNAPSHOT`` with ``apb_pslverr``.
 +
-+The function checks are pending.
++The sign-off command's function checks of both ECO configurations pass, with 100% of lines and
++branches (182 and 32 in the partition, 379 and 104 at the top). In the partition the mutant check
++catches 30 of 30 over all modules and 19 of 20 in control logic. Candidate 7, a merge of compare 1's
++less tree whose lower group never decides, is caught only by the partition's compare bench, as in
++release 2.1, so ``salu_tb`` alone catches 29 of 30. Survivor 93, a control-plane read that writes its
++word back, changes no port and is left to the pin monitors, as in release 2.1. The top catches 29 of
++30 and 19 of 20, with release 2.1's survivors 12 and 91 (run 047).
 --- a/tb/salu_model.sv
 +++ b/tb/salu_model.sv
 @@ -602,7 +602,7 @@

@@ -1,9 +1,9 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -637,3 +637,82 @@
- of them ``apb_prdata`` equal to the value in ``SNAPSHOT`` with ``apb_pslverr``.
- 
- The function checks are pending.
+@@ -643,3 +643,88 @@
+ release 2.1, so ``salu_tb`` alone catches 29 of 30. Survivor 93, a control-plane read that writes its
+ word back, changes no port and is left to the pin monitors, as in release 2.1. The top catches 29 of
+ 30 and 19 of 20, with release 2.1's survivors 12 and 91 (run 047).
 +
 +ECO 2 compare change: strict greater-than
 +-----------------------------------------
@@ -77,7 +77,13 @@
 +============================ =============
 +Plusargs                     Release 2.1
 +============================ =============
-+x
++``+case=distance1``          240 errors
++``+case=distance2``          480 errors
++``+case=distance3``          480 errors
++``+case=array``              480 errors
++``+case=written``            20 errors
++``+case=bits``               1,536 errors
++``+test=compare_bounds``     3,236 errors
 +============================ =============
 +
 +Two broken copies of the compare RTL fail too. Operators 6 and 7 decoded without exchanging the
