@@ -5,11 +5,12 @@ patience = 2
 
 [files]
 synth = "build/salu_unit/synth/salu_unit.v"
-def = "build/salu_unit/final/salu_unit.def"
-gds = "build/salu_unit/final/salu_unit.gds"
+def = "build/salu_unit_eco2/final/salu_unit.def"
+gds = "build/salu_unit_eco2/final/salu_unit.gds"
 
 # Release 2.2 keeps release 2.1's partition: its compare change stopped at the layout, so the partition's
-# layout, netlist and views are release 2.1's, and the patched sources change only its bench
+# layout (a copy of release 2.1's final files), netlist and views are release 2.1's, and the patched
+# sources change only its bench
 [frozen]
 start = "build/salu_unit/final/salu_unit.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
