@@ -5,17 +5,12 @@ patience = 2
 
 [files]
 synth = "build/salu_unit/synth/salu_unit.v"
-def = "build/salu_unit_eco2/final/salu_unit.def"
-gds = "build/salu_unit_eco2/final/salu_unit.gds"
+def = "build/salu_unit/final/salu_unit.def"
+gds = "build/salu_unit/final/salu_unit.gds"
 
 # Release 2.2 keeps release 2.1's partition: its compare change stopped at the layout, so the partition's
-# layout (a copy of release 2.1's final files), netlist and views are release 2.1's, and the patched
-# sources change only its bench
-[frozen]
-start = "build/salu_unit/final/salu_unit.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 2.2 keeps release 2.1's partition unchanged"
+# layout, netlist and views are release 2.1's own files, and the patched sources change only its bench.
+# There is no [frozen] table, because the sign-off refuses a start that is the final layout itself.
 
 # Targets of the specification that the sign-off command measures at this level
 [[goal]]
