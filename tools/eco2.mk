@@ -196,18 +196,10 @@ eco2-clock-slew:
 eco2-top-scan-shift:
 	$(eco2_top) salu-scan-shift $(eco2_top_inputs) salu_scan=$(ECO2_TOP)/scan
 
-# Release 2.2's partition: a copy of release 2.1's final files, which the ECO leaves as they are
-ECO2_UNIT_FINAL := $(BUILD_ROOT)/salu_unit_eco2/final
-
-.PHONY: eco2-unit-final
-eco2-unit-final: unit-final
-	@mkdir -p $(ECO2_UNIT_FINAL)
-	cp $(UNIT_FINAL_DEF) $(UNIT_FINAL_GDS) $(UNIT_FINAL_NETLIST) $(UNIT_FINAL_SPEF) $(ECO2_UNIT_FINAL)/
-
 # Sign-off of both levels of release 2.2
-# The partition's configuration reads the copy of release 2.1's layout and holds it to the original,
-# with the patched sources' bench; the top's reads the ECO layout.
-eco2-unit-signoff: $(ECO2_TREE)/patched eco2-unit-final unit-views
+# The partition's configuration reads release 2.1's layout, which release 2.2 keeps, with the patched
+# sources' bench; the top's reads the ECO layout.
+eco2-unit-signoff: $(ECO2_TREE)/patched unit-final unit-views
 	signoff run signoff/salu_unit_eco.toml -j $(THREADS) --out build/signoff/salu_unit_eco $(SIGNOFF_FLAGS)
 
 eco2-top-signoff: eco2-top $(ECO2_TREE)/patched $(ECO2_TOP_NETLIST)
