@@ -261,7 +261,8 @@ eco2-masks:
 # Hand-off views of release 2.2
 # The hand-off reads a build folder laid out as release 2.1's, so this one links release 2.1's partition
 # and the ECO top's final files into that shape and writes the views of both levels from it. The
-# abstracts are then held to release 2.1's.
+# abstracts are then held to release 2.1's, pin for pin: the stage's lists its supply pins in another
+# order, since the ECO's database was read back from DEF.
 ECO2_HANDOFF_SOURCE := $(ECO2_ROOT)/release
 ECO2_HANDOFF_OUT ?= $(BUILD_ROOT)/handoff_eco2
 
@@ -278,6 +279,5 @@ eco2-handoff:
 
 eco2-handoff-compare:
 	@status=0; for view in salu_unit/salu_unit.lef salu/salu.lef; do \
-	  if cmp -s $(BUILD_ROOT)/handoff/$$view $(ECO2_HANDOFF_OUT)/$$view; then echo "Abstract $$view: PASS, identical to release 2.1's"; \
-	  else echo "Abstract $$view: FAIL, differs from release 2.1's"; diff $(BUILD_ROOT)/handoff/$$view $(ECO2_HANDOFF_OUT)/$$view | head -10; status=1; fi; \
+	  python3 eco/compare_lef.py $(BUILD_ROOT)/handoff/$$view $(ECO2_HANDOFF_OUT)/$$view || status=1; \
 	done; exit $$status
