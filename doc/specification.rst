@@ -1471,11 +1471,11 @@ be untouched and no flop would be needed.
 
 The partition's ECO (``make eco2-unit-attempt``) joined 43 spares of
 clusters c05 to c08 and c11 and prepared the routes. With M4 and above held
-and only the changed nets routed, the router found no access point for 15
+and only the changed nets routed, the router found no access point for 18
 of the pins that the change needs. They were decoder AND3 inputs and spare
-inputs, shut in by M2 wires of nets that also run on M4 and above. With M4
-opened and the nearby nets on the open layers free to move, 3 pins still
-had no access. The partition's layout was left as release 2.1's (run 049).
+inputs, shut in by M2 wires of nets that also run on M4 and above. With the
+nearby nets on M1 to M3 free to move, 15 pins still had no access, and with
+M4 opened as well, 3. The partition's layout was left as release 2.1's (run 049).
 
 Sources
 -------

@@ -4,7 +4,7 @@ ECO 2: testbench and reference model
 Release 2.2 carries the top's change of ECO 2 alone: a write to ``SNAPSHOT`` ends with
 ``apb_pslverr``, zero ``apb_prdata`` and no effect. The partition's change, compare operators 6 and 7
 as a strict greater-than, stopped at its layout, because the metal-only route could not be finished
-with M4 and above held (the router found no access point for 15 of the pins it needs). The partition
+with M4 and above held (the router found no access point for 18 of the pins it needs). The partition
 therefore stays release 2.1's, and the bench patch is split as the RTL patch was:
 
 ============================== ==================================================================
