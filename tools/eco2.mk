@@ -280,4 +280,8 @@ eco2-handoff:
 eco2-handoff-compare:
 	@status=0; for view in salu_unit/salu_unit.lef salu/salu.lef; do \
 	  python3 eco/compare_lef.py $(BUILD_ROOT)/handoff/$$view $(ECO2_HANDOFF_OUT)/$$view || status=1; \
+	done; \
+	for corner in slow typical fast; do \
+	  python3 eco/compare_liberty.py $(BUILD_ROOT)/handoff/salu/salu_$$corner.lib $(ECO2_HANDOFF_OUT)/salu/salu_$$corner.lib \
+	    | tail -4 || status=1; \
 	done; exit $$status
