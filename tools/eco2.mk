@@ -283,5 +283,5 @@ eco2-handoff-compare:
 	done; \
 	for corner in slow typical fast; do \
 	  python3 eco/compare_liberty.py $(BUILD_ROOT)/handoff/salu/salu_$$corner.lib $(ECO2_HANDOFF_OUT)/salu/salu_$$corner.lib \
-	    | tail -4 || status=1; \
+	    > $(ECO2_HANDOFF_OUT)/liberty_$$corner.txt || status=1; tail -4 $(ECO2_HANDOFF_OUT)/liberty_$$corner.txt; \
 	done; exit $$status
