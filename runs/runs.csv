@@ -60,4 +60,6 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 119-unit-pin-plan,2026-12-25,eco,0.011,0.000,0.010,,0,1271,8679
 045-pins-and-spares-first-pass,2026-12-25,signoff,0.029,0.000,0.010,,,,
 046-release-2.1,2026-12-25,signoff,0.058,0.000,0.011,,0,3821,22121
+047-eco2-bench,2026-12-26,function,,,,,,,
 048-release-2.0-rebuilt,2026-12-25,signoff,0.063,0.000,0.010,,0,3706,21025
+049-release-2.2,2026-12-26,signoff,0.058,0.000,0.011,,0,3821,22121
