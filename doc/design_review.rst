@@ -453,8 +453,10 @@ column gives the covering run's outcome, or says that it has not been made.
        top's ECO sign-off (``make signoff`` and the release run)
      - traffic case passed (run 047): 12 errors on release 2.1's RTL and
        none on the patched RTL. A copy that kept the read-data select
-       failed the run with 46 errors. The ECO sign-off's equivalence is not
-       recorded in a run yet
+       failed the run with 46 errors. In run 049 the ECO netlist of the
+       top was proved equal to the synthesized patched RTL (equiv) and to
+       the patched RTL (rtl, 36 of 17,966 points on random cycles, as in
+       release 2.1), and the gate-level bench passed
    * - F2
      - A strict flag applied after the existing condition logic puts one
        spare gate on the partition's worst path, the same-index loop
@@ -487,9 +489,9 @@ column gives the covering run's outcome, or says that it has not been made.
        faults ``eco2_spare_report_free_spare_untied`` and
        ``eco2_spare_report_list_stranger`` of the top's ECO sign-off
        configuration, on the ECO layout and its list
-     - the planted faults' release run is not recorded yet. The top's ECO
-       uses no spare flop, and the partition keeps release 2.1's layout,
-       so no check of release 2.2 sees a used flop
+     - both faults caught in the top's release run (run 049). The top's
+       ECO uses no spare flop, and the partition keeps release 2.1's
+       layout, so no check of release 2.2 sees a used flop
    * - F4
      - A ``SNAPSHOT`` write in the first ``pclk`` cycle after a core reset
        ends with ``apb_pslverr`` in release 2.1 too, because the APB side

@@ -9,15 +9,17 @@ supply mesh on M8 and M9, two action RAMs and four copies of the hardened
 partition ``salu_unit``. What the stage does at its ports is given in
 *Surat-SALU interface*, and how it works in *Surat-SALU specification*.
 
-These notes describe release 2.1, the tape-out base of the 1.25 GHz grade,
-with the core clock at 800 ps. It is release 2.0 with a frozen pin plan and
-spare cells at both levels. Its function, ports, registers, address map,
-latency, throughput, constraints, clocks, port budgets and outlines are
-release 2.0's, and the RTL did not change. Release 2.1 is the commit and build
-that the README names, and every figure that depends on the layout comes
-from that build, run 046, unless it names another run. Power and IR drop are
-estimates, for the reasons given under "Power". Its routed databases are the
-base of later metal-only changes.
+These notes describe release 2.2: release 2.1, the tape-out base of the
+1.25 GHz grade with the core clock at 800 ps, with ECO 2 made in metal only.
+A write to ``SNAPSHOT`` now ends with ``apb_pslverr``, as a write to an
+unmapped address does. Release 2.2 is the commit and build that the README
+names (run 049). Its partition is release 2.1's, and the top keeps every cell,
+pin and wire of M4 and above of release 2.1, so every figure below that depends
+on the layout is release 2.1's (run 046) unless it names run 049. Power and IR
+drop are estimates, for the reasons given under "Power".
+
+Release 2.1 (commit 63f42f8) is the tape-out base, and ``make signoff``
+builds it before release 2.2.
 
 Release 2.0 (commit a534001) and release 1.2 at 1,000 ps (commit c30aab3)
 stay available. ``make release-2.0`` and ``make release-1.2`` check their
@@ -25,6 +27,102 @@ commit out into the build folder and run its own ``make signoff`` there.
 ``make release-1.2`` takes about an hour and a half. ``make release-2.0``
 took 59 min 42 s in run 048, with the top's steps on CPUs that other work
 shared.
+
+
+Changes against release 2.1
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - APB write to ``SNAPSHOT``
+     - ends OKAY with no effect
+     - ends with ``apb_pslverr`` and ``apb_prdata`` 0, with no effect
+       (*Surat-SALU interface*)
+   * - compare operators 6 and 7
+     - never match
+     - never match (the planned strict greater-than stopped at the
+       partition's layout)
+   * - cells of the stage and the partition
+     -
+     - the same, in the same places: no cell added, removed, moved or
+       resized, fill included
+   * - spare cells used
+     -
+     - 2 of the top's 704 (``spare_c20_nand2_0``, ``spare_c20_inv_0``)
+   * - nets routed again
+     -
+     - 5, at the top, on M1 to M3
+   * - mask layers with changed shapes
+     -
+     - top: M1, V1, M2, V2, M3; partition: none
+   * - pins, abstracts, outline, layers above M3, clock tree
+     -
+     - the same
+
+The change is metal only. The top's ECO joins two spare cells of cluster c20,
+beside the control block, to the ``SNAPSHOT`` decode: they qualify one input
+of the decode gate with not-a-write, so that a write drops out of the local
+targets and of the read-data select. The five changed nets were routed again
+on M2 and M3 with every other wire held. A layer-by-layer comparison of the
+two releases' streams (``make eco2-masks``, in the hand-off as
+``salu.csv`` and ``salu_unit.csv``) finds these layers changed:
+
+.. list-table:: Layers of the stage that differ from release 2.1 (run 049)
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Layer
+     - GDS
+     - Difference
+   * - M1
+     - 19/0
+     - 18 polygons, the first metal of 18 added or removed VIA12
+   * - V1
+     - 21/0
+     - 18 cuts (VIA12)
+   * - M2
+     - 20/0
+     - 184 polygons, 1.08 um2 of wire
+   * - V2
+     - 25/0
+     - 107 cuts (VIA23)
+   * - M3
+     - 30/0
+     - 156 polygons, 0.26 um2 of wire
+
+No other of the stream's 43 layers differs, no placed cell differs, and
+every difference lies in the top's own cell ``salu``.
+
+The partition's stream is release 2.1's own file. For the chip, release 2.2
+costs the masks of M1, V1, M2, V2 and M3 over the stage, and no other.
+
+Is it a drop-in replacement?
+----------------------------
+
+For release 2.1, yes. The outline, every pin's name, layer, shape and
+position, the abstracts of the partition (byte for byte) and of the stage
+(pin for pin, with its supply pins listed in another order, run 049) and the
+clock tree are release 2.1's, and the layers from V3 up are
+unchanged, so the stage takes the same place, the same bumps and the same
+routing above it. The stage's Liberty views differ from release 2.1's
+by at most 0.17 ps at SS (on ``apb_penable``, ``apb_psel`` and ``pclk``
+against ``pclk``), 0.11 ps at TT and 0.08 ps at FF, from the wires of the
+changed nets (``make eco2-handoff-compare``).
+
+Spares left
+-----------
+
+The top has 702 of its 704 spare cells free: cluster c20 gave one inverter
+and one NAND2 and keeps 14, and the other 43 clusters are whole. The reach
+to a cluster that still holds a free cell of each kind is 14.69 um from the
+top's row samples and logic cells, as in release 2.1, and every logic cell
+stays within 14.20 um of a cluster. The partition keeps all 224 of its
+spares. No spare flop was used at either level.
 
 
 Changes against release 2.0
@@ -219,10 +317,16 @@ Hand-off views
 ==============
 
 You build the views in two steps from a clean checkout. ``make signoff``
-takes both levels from the RTL to GDS and runs the sign-off command and the
-project's own checks on them. ``make handoff`` then writes the views from the
-final databases into ``build/handoff/`` and runs no layout step again.
-``make handoff-compare`` compares the stage's Liberty with flat timing.
+takes both levels from the RTL to GDS, makes ECO 2 on release 2.1's top and
+runs the sign-off command and the project's own checks on both releases.
+``make handoff`` then writes release 2.1's views from the final databases
+into ``build/handoff/``, and ``make eco2-handoff`` writes release 2.2's into
+``build/handoff_eco2/``, with the tables of changed mask layers of both
+levels (``salu.csv``, ``salu_unit.csv``). Neither runs a layout step again.
+``make handoff-compare`` compares the stage's Liberty with flat timing, and
+``make eco2-handoff-compare`` holds release 2.2's abstracts to release 2.1's
+pin for pin and gives the port timing against release 2.1. Release 2.2's
+partition views are release 2.1's.
 
 .. list-table:: Views in ``build/handoff/``
    :header-rows: 1
@@ -920,6 +1024,9 @@ These checks were not made, or rest on an estimate.
   LEF pins, and the top traces only to the partitions' pins, which the
   partition's run checks inside.
 * The kit has no antenna rules.
+* No check of release 2.2 saw a used spare flop: the top's ECO used none,
+  and the partition is release 2.1's. The floorplan check, which holds a
+  used flop's scan pins, runs on the partition alone.
 * The stage's constraints hold ``test_mode`` and ``scan_en`` constant in each
   mode, so neither their switching nor a capture cycle (``test_mode`` 1,
   ``scan_en`` 0) is timed. No test patterns or fault coverage come with the
@@ -951,4 +1058,10 @@ Open items
 * The partition's SLVT share is 25.6% against the 28% limit, against 15.5%
   in release 2.0, and depends on the repairs' draw.
 * The spare cells take about 2.3% of the standard-cell area at each level,
-  about twice the plan's 1%. No metal-only change has used them yet.
+  about twice the plan's 1%. ECO 2 used two of the top's.
+* Compare operators 6 and 7 as strict greater-than, planned for release 2.2,
+  stopped at the partition's layout: with M4 and above held, the router
+  found no access point for 18 of the pins that the change needs, and 3
+  stayed shut in with M4 opened too (run 049). The spares within reach of
+  the decoder sit under M2 wires of nets that also run on M4 and above, so a
+  later change there needs those layers or other spares.
