@@ -514,7 +514,7 @@ contents through both resets and are unknown after power-up.
    * - 31:0
      - high half
      - The high half captured by the last read of an ``ARRAY[u][w].LO`` or
-       ``ACTION[w].LO`` that ended ``OKAY``. A write to ``SNAPSHOT`` has no
+       ``ACTION[w].LO`` that took effect. A write to ``SNAPSHOT`` has no
        effect. It ends with ``apb_pslverr`` and ``apb_prdata`` 0, as at an
        unmapped address (changed in release 2.2; ``OKAY`` in release 2.1).
 
@@ -947,8 +947,9 @@ is enabled, each register still switches as the table says, but a packet
 can then combine fields of the old and the new configuration. The outcome
 is undefined for every packet that combines fields of a slot rewritten
 while enabled, in that packet's unit, both its result and the word that it
-writes. ``SEED`` may
-change at any time, and each packet uses one value of it.
+writes. Writing a single register of an enabled slot is defined: each packet
+uses its old or its new value, as the table gives. ``SEED`` may change at any
+time, and each packet uses one value of it.
 
 Action RAM accesses
 -------------------
@@ -979,8 +980,9 @@ or to different banks, in the same cycle do not interact.
 The 256-cycle bound
 -------------------
 
-An access that needs a slot and finds none free for its target within 256
-``clk`` cycles of acceptance ends with ``apb_pslverr`` and no effect.
+An access can take any of 256 consecutive slots, the first being that of the
+packet sampled at the edge that accepts it. If none of them is free for its
+target, it ends with ``apb_pslverr`` and no effect.
 
 - If at least one slot in every 256 consecutive cycles is free for the
   target, no access times out.
@@ -1006,9 +1008,14 @@ Minimum lengths
 
 ``rst_n`` must be low for at least 15 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles, with both clocks running. At 1,000 ps (release 1.2)
-the ``rst_n`` minimum was 12 cycles. At power-up you must
-assert both. The derivation is in *Surat-SALU specification*, section
-"Resets".
+the ``rst_n`` minimum was 12 cycles. At power-up you must assert both. The
+derivation is in *Surat-SALU specification*, section "Resets".
+
+``clk`` may run at any period from 800 to 1,000 ps, with ``pclk`` at 5,000
+ps. Every figure in this document holds over that range.
+
+``pclk`` may stop while no APB transfer is in progress, and ``clk`` while, in
+addition, no packet is in flight. Every register and memory keeps its value.
 
 Reset edges
 -----------

@@ -214,8 +214,9 @@ disabled. A slot is free for the action RAM when the packet uses no unit,
 because only such a packet leaves the RAM unread. A control-plane access
 therefore never delays a packet.
 
-If no slot is free for the target within 256 core cycles of acceptance, the
-access ends with an error and no effect. The bound keeps APB from waiting
+If none of the 256 slots that an access can take is free for its target
+(*Surat-SALU interface*, section "The 256-cycle bound"), the access ends
+with an error and no effect. The bound keeps APB from waiting
 for good under full traffic (one packet per cycle with a unit always in
 use). Software that must reach a busy unit or the action RAM needs traffic
 that leaves the target free at least once in every 256 cycles.
@@ -413,8 +414,9 @@ periods, so Z - F >= 16 and N + 1 >= 16.
 
 **rst_n must stay low for at least 15** ``clk`` **cycles** at 800 ps. At
 1,000 ps (release 1.2) the same condition gave 13 periods and a minimum of
-12 cycles. The minimum follows the ratio of the two clocks, so it must be
-derived again for any other ``clk`` period.
+12 cycles. The minimum follows the ratio of the two clocks, so 15 cycles
+cover every ``clk`` period from 800 to 1,000 ps, and it must be derived
+again for a period outside that range.
 
 The same length covers the other needs. The synchronous reset lasts at least
 13 periods, far more than the one ``pclk`` period plus a setup window that
