@@ -101,7 +101,8 @@ $(ECO2_TOP)/points.tcl: $(ECO2_TOP)/stamps/points
 # spliced into the patched DEF; and a flow session writes it as the fill stage of the eco2 variant,
 # whose final report and GDS follow as in release 2.1. The wires of M4 and above stay as they are.
 # Arguments: the level's route folder, flow command, script, start database, its SDC, its parasitics,
-# points, LEFs of the scratch session, routing layers, threads, CPU pinning
+# points, LEFs of the scratch session, routing layers, threads, CPU pinning, further options of the
+# preparation
 ECO2_HELD := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8 V9 Pad
 ECO2_LAYERS := M2-M3
 ECO2_SCRIPTS := eco/eco2_edit.tcl eco/prepare_routes.py eco/route_changed.tcl eco/splice_routes.py eco/load_def.tcl
@@ -114,7 +115,7 @@ define eco2_layout
 	@grep '^ECO' $(1)/edit.log | grep -v ' moved '
 	python3 eco/prepare_routes.py --def $(1)/patched.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --changes $(1)/changes.txt --held "$(ECO2_HELD)" --out $(1)/prepared.def --route $(1)/route.txt \
-	  --extend $(1)/extend.txt > $(1)/prepare.log 2>&1 || { tail -5 $(1)/prepare.log; exit 1; }
+	  --extend $(1)/extend.txt $(12) > $(1)/prepare.log 2>&1 || { tail -5 $(1)/prepare.log; exit 1; }
 	@grep -E 'Prune|PASS' $(1)/prepare.log
 	cd $(1) && ECO2_LEFS="$(8)" ECO2_DEF=prepared.def ECO2_NETS=route.txt ECO2_EXTEND=extend.txt \
 	  ECO2_LAYERS=$(9) ECO2_THREADS=$(10) ECO2_DRC=route_drc.rpt ECO2_ROUTED=routed.def ECO2_MOVING=moving.txt \
