@@ -14,6 +14,7 @@ include tools/salu_top.mk
 include tools/handoff.mk
 include tools/compare.mk
 include tools/eco2.mk
+include tools/eco3.mk
 
 .PHONY: help
 help:
@@ -36,6 +37,10 @@ help:
 	@echo "make function-eco   lock, design, bench, coverage and mutants of release 2.2's patched sources at both levels"
 	@echo "make eco2-top    ECO 2 on release 2.1's routed top (make signoff runs it with its checks and sign-off)"
 	@echo "make eco2-handoff   hand-off views of release 2.2 (after make signoff and eco2-masks)"
+	@echo "make function-eco3-top  lock, design, bench, coverage and mutants of release 2.3's patched top"
+	@echo "make apb-reset-sweep  accesses near an APB reset, on release 2.3's patched sources"
+	@echo "make eco3-top    ECO 3 on release 2.2's routed top (make signoff runs it with its checks and sign-off)"
+	@echo "make eco3-handoff   hand-off views of release 2.3 (after make signoff and eco3-masks)"
 
 # Function checks of both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -81,11 +86,11 @@ commit-sweep:
 
 # What CI runs
 # An own check that fails lets the run go on only while signoff/pending lists it by its target's name.
-# Release 2.2's patched sources get the lock, design and bench checks; their coverage and mutants run
-# in make signoff.
+# The patched sources of releases 2.2 and 2.3 get the lock, design and bench checks; their coverage and
+# mutants run in make signoff.
 .PHONY: test
 test: function unit-ci early pin-plan-tables-check
-	$(MAKE) --no-print-directory -j2 function-eco-unit function-eco-top FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory -j3 function-eco-unit function-eco-top function-eco3-top FUNCTION_CHECKS=lock,design,bench
 	@$(MAKE) --no-print-directory monitors || { grep -q '^monitors[[:space:]]' signoff/pending \
 	  && echo "monitors: FAIL, listed in signoff/pending"; }
 
@@ -95,7 +100,7 @@ test: function unit-ci early pin-plan-tables-check
 # layouts repeat exactly at a fixed thread count, so the partition is built on 4 threads and the top on 8.
 SIGNOFF_STEPS ?= unit-signoff unit-final-check unit-spare-report unit-clock-report unit-clock-slew unit-scan-shift \
   xprop monitors commit-sweep salu-backend salu-final-check salu-spare-report salu-flat-timing salu-clock-report \
-  salu-clock-slew salu-scan-shift salu-signoff salu-ir-estimate $(ECO2_SIGNOFF_STEPS)
+  salu-clock-slew salu-scan-shift salu-signoff salu-ir-estimate $(ECO2_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS)
 SIGNOFF_TOP_CPUS ?= 0-7
 
 .PHONY: signoff

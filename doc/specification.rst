@@ -300,12 +300,14 @@ APB side
    until it sees the reset end. It then answers with the held error flag and
    read data if it sees the acknowledge high, and with ``apb_pslverr`` if it
    sees it low, and lowers the request.
-4. ``presetn`` clears the APB side except its two synchronizers. The
-   acknowledge synchronizer is cleared by no reset, so after an APB reset
-   the APB side waits for the core side to finish. The core-reset
-   synchronizer is cleared by ``presetn`` to show the core domain in reset,
-   and it has sampled the true state well before the APB side leaves its
-   own reset.
+4. The APB reset clears the APB side except its two synchronizers, which
+   no reset clears. After an APB reset the acknowledge synchronizer makes
+   the APB side wait for the core side to finish. The core-reset
+   synchronizer keeps sampling the core domain's state through an APB
+   reset, so every APB register changes only at ``pclk`` edges and takes
+   the APB reset at one edge. Until that edge the APB side runs as before,
+   and an access whose first access edge falls between the fall of
+   ``presetn`` and that edge is served or cut, never refused.
 
 Core side
 ---------
@@ -348,8 +350,8 @@ the core domain it is also ``salu_unit.rst_n``. The reset is used
 synchronously because no ASAP7 scan flop has an asynchronous reset. The
 synchronizer's output falls asynchronously, so registers that sampled it
 directly could see the reset on different edges. The plain flops resample
-it, and every register of the domain then sees it on the same edge. In
-``shift`` mode, ``test_mode`` bypasses both structures and the reset pin
+it, and every register of the domain then sees it on the same edge. No
+other flop is cleared by a reset pin. In ``shift`` mode, ``test_mode`` bypasses both structures and the reset pin
 drives the logic directly.
 
 A core reset clears the pipeline valids at both levels, the core side's
@@ -1489,6 +1491,32 @@ release 2.1 keeps its name in the patched RTL. The compare change stays
 apart as ``eco/eco2_compare_rtl.patch``, with a bench patch of its own. It
 was verified in simulation on a tree of its own and is not part of release
 2.2.
+
+
+ECO 3: the core-reset synchronizer without a clear
+==================================================
+
+Release 2.3 is release 2.2 with ECO 3, a metal-only change of the top. The
+core-reset synchronizer of the APB side (``u_apb.u_core_reset_sync``) is
+no longer cleared by ``presetn``, so the APB side follows rule 4 of
+"Clock-domain handshake". Everything else is release 2.2's.
+
+Each flop of the synchronizer is a ``DFFASRHQNx1`` whose set pin is tied
+high by a tie cell beside it. The ECO moves each flop's clear pin from the
+buffered ``presetn`` net to its own set pin's tie net, so no cell is used,
+added or moved. Three nets changed, on M1 to M3 alone, and the pruned
+branches of the ``presetn`` net end at its wires on M4, which stay. The
+ECO's list of used spares is release 2.2's.
+
+The main branch's RTL stays that of release 2.1. ``make eco3-tree``
+applies ECO 2's patches and then ``eco/eco3_rtl.patch`` and
+``eco/eco3_constraints.patch`` to a copy of the sources. The constraints
+bound ``presetn`` only to the APB reset synchronizer, and the crossing
+configuration lists the core-reset synchronizer as a plain synchronizer.
+The testbench ``tb/salu_apb_reset_tb.sv`` (``make apb-reset-sweep``)
+drops ``presetn`` from three ``pclk`` edges before the first access edge of
+a mapped access to six edges after it, and checks the outcome against
+*Surat-SALU interface*, section "APB reset".
 
 
 Decisions

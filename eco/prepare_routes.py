@@ -89,7 +89,7 @@ def metal(layer):
     return layer.startswith('M')
 
 
-def prune(name, head, items, kept, lost, held):
+def prune(name, head, items, kept, lost, held, loops=False):
     """Remove the pieces that lead only to lost pins; return the kept statements and the removed ones."""
     count = len(items)
     neighbours = [set() for _ in range(count)]
@@ -136,6 +136,47 @@ def prune(name, head, items, kept, lost, held):
             if degree <= 1 or (on_pins(index, lost) and joined_without(index, neighbours[index])):
                 alive.discard(index)
                 changed = True
+
+    # Take off what a lost branch leaves in a loop with a held via
+    # A via down from a held layer can touch both the wire below it and the next via, so the branch's
+    # last pieces each join two others and stay as an orphan stub. With loops set, the pieces of the
+    # lost branch, which is everything reached from the lost pins without crossing a kept pin's piece
+    # or a held piece, go one by one wherever the kept pins and the held pieces that reach them stay
+    # joined without them.
+    if loops:
+        branch = set()
+        todo = [index for index in range(count) if on_pins(index, lost)]
+        while todo:
+            index = todo.pop()
+            if index in branch or anchored[index] or on_held(index):
+                continue
+            branch.add(index)
+            todo.extend(neighbours[index])
+
+        def component(start, without):
+            reached = {start}
+            todo = [start]
+            while todo:
+                index = todo.pop()
+                for other in neighbours[index]:
+                    if other != without and other in alive and other not in reached:
+                        reached.add(other)
+                        todo.append(other)
+            return reached
+
+        start = next((index for index in alive if anchored[index]), None)
+        changed = start is not None
+        while changed:
+            changed = False
+            terminals = [index for index in component(start, None) if anchored[index] or on_held(index)]
+            for index in sorted(branch & alive):
+                if items[index][1] == 'patch':
+                    continue
+                if all(terminal in component(start, index) for terminal in terminals):
+                    alive.discard(index)
+                    changed = True
+                    break
+
     for index in sorted(alive):
         if items[index][1] == 'patch' and not any(other in alive and items[other][1] != 'patch'
                                                    for other in neighbours[index]):
@@ -184,6 +225,7 @@ def main():
     parser.add_argument('--out', required=True, help='the DEF with the wires taken off or pruned')
     parser.add_argument('--route', required=True, help='the nets to route again')
     parser.add_argument('--extend', required=True, help='lines: NET ANCHOR_PIN GAINED_PIN...')
+    parser.add_argument('--loops', action='store_true', help='also prune what a lost branch leaves in a loop with a held via')
     arguments = parser.parse_args()
     text = open(arguments.def_path).read()
     scale = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
@@ -224,7 +266,7 @@ def main():
             kept = {}
             for pin, box in sides['kept']:
                 kept.setdefault(pin, []).append(box)
-            replaced.append((entries[name], prune(name, head, items, kept, [box for _, box in sides['lost']], held)))
+            replaced.append((entries[name], prune(name, head, items, kept, [box for _, box in sides['lost']], held, arguments.loops)))
         if sides['gained']:
             centre = [sum(box[i] + box[i + 2] for _, box in sides['gained']) / (2 * len(sides['gained'])) for i in (1, 2)]
             anchor = min(sides['kept'], key=lambda pin: abs((pin[1][1] + pin[1][3]) / 2 - centre[0]) +
