@@ -90,7 +90,8 @@ commit-sweep:
 # mutants run in make signoff.
 .PHONY: test
 test: function unit-ci early pin-plan-tables-check
-	$(MAKE) --no-print-directory -j3 function-eco-unit function-eco-top function-eco3-top FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory -j2 function-eco-unit function-eco-top FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory function-eco3-top FUNCTION_CHECKS=lock,design,bench
 	@$(MAKE) --no-print-directory monitors || { grep -q '^monitors[[:space:]]' signoff/pending \
 	  && echo "monitors: FAIL, listed in signoff/pending"; }
 

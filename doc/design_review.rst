@@ -181,8 +181,9 @@ stands, or says that the run has not been made yet.
        core reset the APB side raised a request, which the core side
        accepted after its reset while ``apb_pslverr`` was answered.
      - high
-     - The synchronizer clears to "in reset".
-     - handshake model
+     - No reset clears the synchronizer, so it shows the core domain's
+       state through an APB reset (release 2.3, row G1).
+     - handshake model, APB reset sweep
      - passed
    * - M3
      - An access that the core side had accepted timed out or was injected
@@ -505,3 +506,43 @@ column gives the covering run's outcome, or says that it has not been made.
        release 2.1's RTL and pass on the patched RTL
      - passed (run 047): 6 and 8 errors on release 2.1's RTL, none on the
        patched RTL
+
+Found after release 2.2
+=======================
+
+This fault was found in release 2.2 by working a transfer near an APB reset
+through the RTL against *Surat-SALU interface*, section "APB reset". It is
+fixed in release 2.3 by ECO 3, in metal only (*Surat-SALU specification*,
+section "ECO 3: the core-reset synchronizer without a clear").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - ``presetn`` cleared the core-reset synchronizer asynchronously, two
+       ``pclk`` edges before the synchronized APB reset reached the other
+       APB registers. A read of ``ARRAY[1][9].LO`` whose first access edge
+       was the first or second edge after the fall was answered with
+       ``apb_pslverr`` before the first APB reset edge, although the
+       address is mapped and the core was running. The request, held
+       access and answer registers, which the pin does not clear, also
+       sampled that flag directly, so a fall near a ``pclk`` edge could
+       load them inconsistently and run an access that no master sent.
+     - high
+     - No reset clears the synchronizer, as the acknowledge synchronizer.
+       ``presetn`` then clears only the APB reset synchronizer, whose
+       output two plain flops resample. The constraints and crossing
+       entries name only that synchronizer.
+     - ``make apb-reset-sweep`` and the extra bench of the top's release
+       2.3 sign-off; the planted fault
+       ``eco3_apb_reset_sweep_clear_kept``
+     - passed (runs 050 and 051). On release 2.2's sources the sweep
+       fails in all three runs, with 224, 208 and 272 accesses refused
+
