@@ -87,11 +87,13 @@ commit-sweep:
 # What CI runs
 # An own check that fails lets the run go on only while signoff/pending lists it by its target's name.
 # The patched sources of releases 2.2 and 2.3 get the lock, design and bench checks; their coverage and
-# mutants run in make signoff.
+# mutants, which also run the extra benches, run in make signoff, so CI runs release 2.3's APB reset
+# sweep on its own.
 .PHONY: test
 test: function unit-ci early pin-plan-tables-check
 	$(MAKE) --no-print-directory -j2 function-eco-unit function-eco-top FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory function-eco3-top FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory apb-reset-sweep
 	@$(MAKE) --no-print-directory monitors || { grep -q '^monitors[[:space:]]' signoff/pending \
 	  && echo "monitors: FAIL, listed in signoff/pending"; }
 
