@@ -35,6 +35,24 @@ salu_eco,setup_slack_ns,0.057922
 salu_eco,synth_cells,15648
 salu_eco,timed_endpoints,25066
 salu_eco,wire_length_um,246922
+salu_eco3,bench_cycles,13493
+salu_eco3,bench_latency_cycles,8
+salu_eco3,bench_updates_per_kcycle,4000
+salu_eco3,bench_workload_end_ns,9495
+salu_eco3,bench_workload_start_ns,7095
+salu_eco3,cell_area_um2,3821.39
+salu_eco3,core_area_um2,27715.4
+salu_eco3,die_area_um2,28484.1
+salu_eco3,excepted_endpoints,340
+salu_eco3,exceptions,28
+salu_eco3,hold_slack_ns,0.010888
+salu_eco3,max_delays_ns,0.8
+salu_eco3,period_ns,0.8
+salu_eco3,power_mw,172.004
+salu_eco3,setup_slack_ns,0.057922
+salu_eco3,synth_cells,15749
+salu_eco3,timed_endpoints,25062
+salu_eco3,wire_length_um,246921
 salu_unit,bench_cycles,13493
 salu_unit,bench_latency_cycles,8
 salu_unit,bench_updates_per_kcycle,4000
