@@ -9,17 +9,20 @@ supply mesh on M8 and M9, two action RAMs and four copies of the hardened
 partition ``salu_unit``. What the stage does at its ports is given in
 *Surat-SALU interface*, and how it works in *Surat-SALU specification*.
 
-These notes describe release 2.2: release 2.1, the tape-out base of the
-1.25 GHz grade with the core clock at 800 ps, with ECO 2 made in metal only.
-A write to ``SNAPSHOT`` now ends with ``apb_pslverr``, as a write to an
-unmapped address does. Release 2.2 is the commit and build that the README
-names (run 049). Its partition is release 2.1's, and the top keeps every cell,
-pin and wire of M4 and above of release 2.1, so every figure below that depends
-on the layout is release 2.1's (run 046) unless it names run 049. Power and IR
-drop are estimates, for the reasons given under "Power".
+These notes describe release 2.3: release 2.1, the tape-out base of the
+1.25 GHz grade with the core clock at 800 ps, with ECO 2 and ECO 3 made in
+metal only at the top. A write to ``SNAPSHOT`` ends with ``apb_pslverr``, as
+a write to an unmapped address does (ECO 2), and ``presetn`` no longer
+clears the APB side's view of the core reset, so an access near an APB reset
+is no longer refused (ECO 3). Release 2.3 is the commit and build that the
+README names (run 051). Its partition is release 2.1's, and the top keeps
+every cell, pin and wire of M4 and above of release 2.1, so every figure
+below that depends on the layout is release 2.1's (run 046) unless it names
+run 049 or 051. Power and IR drop are estimates, for the reasons given under
+"Power".
 
 Release 2.1 (commit 63f42f8) is the tape-out base, and ``make signoff``
-builds it before release 2.2.
+builds it, then release 2.2 (commit 71114d5) on it, then release 2.3.
 
 Release 2.0 (commit a534001) and release 1.2 at 1,000 ps (commit c30aab3)
 stay available. ``make release-2.0`` and ``make release-1.2`` check their
@@ -29,8 +32,101 @@ took 59 min 42 s in run 048, with the top's steps on CPUs that other work
 shared.
 
 
-Changes against release 2.1
+Changes against release 2.2
 ===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - APB access whose first access edge is the first or second ``pclk``
+       edge after ``presetn`` falls
+     - ends at once with ``apb_pslverr`` and no effect
+     - cut by the APB reset, with none or its own full effect, as
+       *Surat-SALU interface*, section "APB reset", gives
+   * - APB transfer with ``presetn`` falling one to three ``pclk`` edges
+       after its first access edge
+     - held until the APB reset cuts it
+     - answered ``OKAY`` where the answer comes before the first APB reset
+       edge, and cut otherwise
+   * - APB registers that the APB reset does not clear
+     - sample a flag that ``presetn`` clears asynchronously
+     - take only signals that change at ``pclk`` edges
+   * - ``presetn`` in the functional constraints and crossings
+     - bounded to the APB reset synchronizer and the core-reset
+       synchronizer
+     - bounded to the APB reset synchronizer alone (``salu.func.sdc`` of
+       the hand-off)
+   * - cells of the stage and the partition
+     -
+     - the same, in the same places: no cell used, added, removed, moved or
+       resized
+   * - nets routed again
+     -
+     - 3, at the top, on M2 and M3
+   * - mask layers with changed shapes
+     -
+     - top: M1, V1, M2, V2, M3; partition: none
+   * - pins, abstracts, outline, layers above M3, clock tree
+     -
+     - the same
+
+The change is metal only. Each of the two flops of the core-reset
+synchronizer (``u_apb.u_core_reset_sync``) had its clear pin on the buffered
+``presetn`` net. ECO 3 moves each clear pin to the tie-high net that already
+holds the same flop's set pin, from a tie cell beside it, and prunes the two
+branches of the ``presetn`` net back to its wires on M4, which stay. A
+layer-by-layer comparison with release 2.2's stream (``make eco3-masks``, in
+the hand-off as ``salu_from_2.2.csv``) finds these layers changed:
+
+.. list-table:: Layers of the stage that differ from release 2.2 (run 051)
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Layer
+     - GDS
+     - Difference
+   * - M1
+     - 19/0
+     - 1 polygon, the first metal of one VIA12
+   * - V1
+     - 21/0
+     - 1 cut (VIA12)
+   * - M2
+     - 20/0
+     - 13 polygons, 0.018 um2 of wire
+   * - V2
+     - 25/0
+     - 8 cuts (VIA23)
+   * - M3
+     - 30/0
+     - 12 polygons, 0.013 um2 of wire
+
+No other layer and no placed cell differs. Against release 2.1 the same five
+layers differ, with both ECOs' changes (``salu_from_2.1.csv``). For the
+chip, release 2.3 costs the masks of M1, V1, M2, V2 and M3 over the stage
+again, and no other.
+
+Is it a drop-in replacement?
+----------------------------
+
+For releases 2.2 and 2.1, yes. The outline, every pin, the abstracts, the
+clock tree and the layers from V3 up are release 2.1's, as for release 2.2.
+The stage's Liberty views differ from release 2.1's by at most 0.17 ps at SS,
+0.11 ps at TT and 0.08 ps at FF, as release 2.2's do, except ``presetn``.
+Its setup and hold arcs against ``pclk`` now come from the APB reset
+synchronizer alone: the setup requirement falls by up to 7.45 ps at SS (5.07
+at TT, 3.67 at FF), and the hold requirement rises by 2.2 ps at SS (1.5 at
+TT, 2.1 at FF) (``make eco3-handoff-compare``, run 051). An APB master or reset controller built for
+release 2.2 needs no change: release 2.3 answers the accesses near an APB
+reset as the interface always gave.
+
+
+Release 2.2 against release 2.1
+===============================
 
 .. list-table::
    :header-rows: 1
@@ -318,15 +414,18 @@ Hand-off views
 
 You build the views in two steps from a clean checkout. ``make signoff``
 takes both levels from the RTL to GDS, makes ECO 2 on release 2.1's top and
-runs the sign-off command and the project's own checks on both releases.
-``make handoff`` then writes release 2.1's views from the final databases
-into ``build/handoff/``, and ``make eco2-handoff`` writes release 2.2's into
-``build/handoff_eco2/``, with the tables of changed mask layers of both
-levels (``salu.csv``, ``salu_unit.csv``). Neither runs a layout step again.
-``make handoff-compare`` compares the stage's Liberty with flat timing, and
-``make eco2-handoff-compare`` holds release 2.2's abstracts to release 2.1's
-pin for pin and gives the port timing against release 2.1. Release 2.2's
-partition views are release 2.1's.
+ECO 3 on release 2.2's, and runs the sign-off command and the project's own
+checks on the three releases. ``make handoff`` then writes release 2.1's
+views from the final databases into ``build/handoff/``, and ``make
+eco3-handoff`` writes release 2.3's into ``build/handoff_eco3/``, with the
+patched constraints and the tables of changed mask layers against releases
+2.2 and 2.1 (``salu_from_2.2.csv``, ``salu_from_2.1.csv``). ``make
+eco2-handoff`` writes release 2.2's in the same way into
+``build/handoff_eco2/``. None of them runs a layout step again. ``make
+handoff-compare`` compares the stage's Liberty with flat timing, and ``make
+eco3-handoff-compare`` holds release 2.3's abstracts to release 2.1's pin
+for pin and gives the port timing against release 2.1. The partition views
+of releases 2.2 and 2.3 are release 2.1's.
 
 .. list-table:: Views in ``build/handoff/``
    :header-rows: 1
@@ -1024,7 +1123,7 @@ These checks were not made, or rest on an estimate.
   LEF pins, and the top traces only to the partitions' pins, which the
   partition's run checks inside.
 * The kit has no antenna rules.
-* No check of release 2.2 saw a used spare flop: the top's ECO used none,
+* No check of releases 2.2 and 2.3 saw a used spare flop: the top's ECOs used none,
   and the partition is release 2.1's. The floorplan check, which holds a
   used flop's scan pins, runs on the partition alone.
 * The stage's constraints hold ``test_mode`` and ``scan_en`` constant in each

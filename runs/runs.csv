@@ -63,3 +63,5 @@ run,date,stage,WNS,TNS,hold,overflow,DRC count,area,cells
 047-eco2-bench,2026-12-26,function,,,,,,,
 048-release-2.0-rebuilt,2026-12-25,signoff,0.063,0.000,0.010,,0,3706,21025
 049-release-2.2,2026-12-26,signoff,0.058,0.000,0.011,,0,3821,22121
+050-eco3-core-reset-sync,2026-12-26,signoff,0.058,0.000,0.011,,0,3821,22121
+051-release-2.3,2026-12-26,signoff,0.058,0.000,0.011,,0,3821,22121
